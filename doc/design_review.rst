@@ -1,0 +1,220 @@
+#########################
+Ilheus-IFFT design review
+#########################
+
+The architecture was reviewed before design work by reviewers who had only
+the requirements and the architecture. They worked concrete cases through it
+and reported the faults they could show. Findings DR-1 to DR-10 come from the
+first review and DR-11 to DR-15 from a second one. Both reviews worked by
+reading, and nothing was run. Every fix below is part of the Ilheus-IFFT
+specification and interface. The status of a row stays planned until the test
+or run that covers it has a result.
+
+==========
+1 Findings
+==========
+
+The findings, their fixes and the tests that cover them are listed below.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 6 30 7 29 20 8
+
+   * - No.
+     - Finding and failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - DR-1
+     - The grid hand-off had no slack. The loader wrote all N / 4 words,
+       zeros included, in as many cycles as the feeder reads, so each half
+       was ready a few cycles late. A filler then started and every other
+       symbol cost 512 clk_div4 cycles, which gave 852 Msps against 918.
+     - high
+     - The loader writes only words that hold an active bin, and the grid
+       read port zero-fills the rest, which leaves 20% slack (819 writes
+       against 1,024 reads). The IFFT waits for a late symbol, and a filler
+       starts only with run clear or after FLUSH_TIMEOUT cycles without a
+       beat.
+     - test=workload: ``FIGURE ifft_msps`` at least 918, and no filler while
+       input is continuous
+     - planned
+   * - DR-2
+     - Only one 15 kHz carrier fitted in a copy, where the requirements allow
+       one per stream. Two streams of three 100 MHz NR carriers and one
+       20 MHz LTE carrier each could not be configured.
+     - medium
+     - Any of the eight slots takes either size.
+     - test=mixed, with one LTE carrier (DC bin) on each stream, bit-exact
+       against the model
+     - planned
+   * - DR-3
+     - One lost input symbol stopped or shifted all later traffic. After a
+       tuser mismatch the loader waited for a symbol that never came, or
+       stayed one symbol out of step.
+     - high
+     - A packet is compared with the next eight commands. Skipped symbols
+       leave as zero symbols and set symbol_lost, and only a packet that
+       matches none is dropped.
+     - test=errors: a lost symbol, the zero symbol in its place, the
+       following symbols bit-exact and the status bit set
+     - planned
+   * - DR-4
+     - Twiddle writes were lost at the ring's frame rate. The four-phase
+       handshake took about four ring cycles while frames could come every
+       two, which left holes in the table.
+     - high
+     - Two entries are paired into one 64-bit word that is passed with a
+       toggle request. clk_core acts within four cycles, and the word is
+       held until the next pair, so frames at the full rate are safe without
+       an acknowledge.
+     - test=ring: the full table at the back-to-back frame rate, then
+       bit-exact compares that use every entry
+     - planned
+   * - DR-5
+     - Growth inside a stage pair overflowed the delay-line words. With
+       scaling only after each pair, stage 11 stored 17-bit and stage 12
+       18-bit components (136 and 144 bits in a 128-bit word), and the MSBs
+       were lost at normal signal levels.
+     - high
+     - Every butterfly output is scaled by 0 or 1 bit, rounded and
+       saturated to IFFT_WIDTH before it is stored or passed on.
+     - test=fullscale: a single tone and an all-maximum symbol bit-exact,
+       and a saturating case that checks ifft_saturation
+     - planned
+   * - DR-6
+     - A ring reset during a commit could tear the descriptors being copied,
+       because the register file was reset while clk_div4 sampled it.
+     - medium
+     - The descriptor fields and the twiddle holding register have no
+       reset. Only frame and handshake state is reset.
+     - test=reset_ring: a ring reset in each cycle of a commit, with the
+       shadows holding the old or the new set whole
+     - planned
+   * - DR-7
+     - With scan_en held at 1 in the flow's shift SDC, the timer passes no
+       clock edge through the clock gates. The flow then repairs no hold on
+       the shift paths of gated registers, and about 50 ps of hold misses at
+       FF would reach sign-off.
+     - medium
+     - The flow's SDC holds only scan_mode by case analysis and leaves
+       scan_en free. The sign-off modes hold scan_en at 0 (func) and 1
+       (shift).
+     - Sign-off in shift mode, hold at FF, and the scan flush simulation
+       through every chain (later)
+     - planned
+   * - DR-8
+     - The divider at the clk_core root is about 270 ps ahead of the leaf
+       registers, and the architecture joined it to them (the reset state
+       for the sync load, the sync compare and scan hops). Each such path
+       breaks the 80 ps skew limit, and moving the counter to the leaves
+       breaks the 420 ps divided insertion.
+     - medium
+     - The counter, the sync_in sampler, its own core_rst_n sampler and
+       sync_error form a closed cluster at the root. sync_error and its
+       clear cross to the ring through ifft_sync_bit, and the cluster stays
+       off the scan chains with a written reason.
+     - The skew script over leaf registers, the crossings check for
+       sync_error, and the scan script's list of unscanned flip-flops
+       (later)
+     - planned
+   * - DR-9
+     - Supply straps on M5 over the macros contradicted power on M8 and M9
+       only, and took M5 tracks from the uplink corridor.
+     - medium
+     - Cell rails on M1 and M2 and a mesh on M8 and M9 are joined by via
+       stacks, and the macros' M4 stripes are reached by via stacks from M9.
+       There is no strap on M3 to M7.
+     - The floorplan check in CI (no supply wire on M3 to M7), and sign-off
+       grid and ir
+     - planned
+   * - DR-10
+     - A grid half holds one symbol, so after a 2,048-point symbol (512
+       reads) the loader still needs 819 writes for a following 4,096-point
+       symbol, and the IFFT waits 1,228 clk_core cycles. One 15 kHz carrier
+       per stream costs about 3% of the time.
+     - low
+     - No change. The worst mix needs 745.5 Msps against about 990 Msps
+       available, and the all-NR workload is not affected. The
+       specification, section 2.2, gives the expected rate.
+     - test=mixed: ``FIGURE mixed_msps``, recorded against the expected
+       value
+     - planned
+   * - DR-11
+     - Twiddle multiplier and rotator outputs could overflow. At IFFT_WIDTH
+       16 a stage 10 output of (30,000, 30,000) turned by 45 degrees gives
+       42,426, which stage 11 stored without saturation, so it wrapped to
+       −23,110 with no flag. The rotator had the same fault for a legal
+       (30,000, 30,000) sample.
+     - high
+     - Each multiplier output is rounded and saturated to IFFT_WIDTH, and
+       the rotator's gain-corrected output to 16 bits. Both set a sticky
+       flag (ifft_saturation, rotator_saturation).
+     - test=fullscale: multiplier-output and rotator overflow
+     - planned
+   * - DR-12
+     - Nothing marked a header on the ring. A ring reset released between a
+       header and its data word left the node reading data words as headers
+       for every later frame, and it could write a header value into a
+       register. A reset asserted between the two words made the downstream
+       nodes slip in the same way.
+     - high
+     - A frame is a header, a data word and at least one idle cycle. An
+       idle cycle returns every node to waiting for a header, and after
+       reset a node ignores words until it has seen an idle cycle.
+     - test=reset_ring: a reset between header and data
+     - planned
+   * - DR-13
+     - Twiddle words sent while the core was in reset were lost without an
+       error. The clk_core request logic in reset missed the toggles, and
+       after 256 toggles the request was back at its first value, so no
+       edge was seen after release.
+     - high
+     - The twiddle synchronizer, its edge register and the RAM write control
+       are outside core reset and run on ungated clk_core, so words sent
+       during core reset are written.
+     - test=reset_core: a twiddle load during core reset
+     - planned
+   * - DR-14
+     - The clk_core leaf logic had no defined source for the phase of
+       clk_div4. A counter started by the synchronized core reset is right
+       for only one of the four release phases, and in the others the 4:1
+       serializer and ifft_advance change at the wrong cycle.
+     - high
+     - A toggle on clk_div4, sampled by clk_core leaf registers, sets one
+       shared phase counter, and both advance signals stay low until it is
+       set. The crossing is listed with the synchronous crossings.
+     - test=reset_core and test=reset_all: release at each phase of
+       clk_div4
+     - planned
+   * - DR-15
+     - Losing nine symbols made the loader drop hundreds of good packets.
+       With eight 30 kHz carriers the next packet was nine commands ahead
+       and matched none of the eight, and every later packet was further
+       ahead, so about 215 packets were dropped. Their beats also kept
+       restarting the flush timer.
+     - medium
+     - After a packet that matches none, the loader resynchronizes by
+       removing commands as zero symbols until a following packet matches
+       (up to 224). Beats of a dropped packet do not restart the flush
+       timer.
+     - test=errors: nine lost symbols
+     - planned
+
+===================
+2 Checked and sound
+===================
+
+The first review also worked the following through and found them sound:
+
+* the 22 macros and their sizes, and the bit-reversed grid mapping for both
+  sizes,
+* the equal latency of both sizes with stage 12 as a delay,
+* the output buffer's 1,024 spare samples against the CP read, with no bubble
+  and no deadlock,
+* long m_axis backpressure reaching s_axis without deadlock,
+* the independence of the synchronous crossings from the divider phase,
+* whole-word CP tail offsets for every CP length,
+* the port budgets against their periods and the pin pitch on every edge,
+* the static IR budget of 21 mV with 76 mW in the macros.

@@ -374,12 +374,17 @@ through ifft_sync_bit. The bits are given below.
      - write_during_commit
      - A descriptor register write is discarded (section 6).
      - clk_ring, ring
+   * - 9
+     - filler_started
+     - A filler symbol starts (section 8 of the specification). It stays
+       clear while the input stream delivers symbols in time.
+     - clk_div4, core
 
 A write of 1 to a bit drives that bit's clear level high for four clk_ring
 cycles. The level crosses to the source domain through ifft_sync_bit and holds
 the sticky bit clear there. A set and a clear that meet in one source cycle
-are resolved in favor of the set, but the clear level lasts several source
-cycles, so whether an event that occurs while it is high remains set is free.
+are resolved in favor of the clear, and the clear level lasts several source
+cycles, so an event that occurs while it is high is not kept.
 The clear level has fallen in every source domain 8 clk_ring cycles after the
 data word of the clearing write, and an event after that is kept. A read
 frame whose header arrives 8 or more clk_ring cycles after that data word

@@ -1,0 +1,19 @@
+// -----------------------------------------------------------------------------
+// ifft_clock_gate.sv   Clock gate from the PDK ICG cell
+// -----------------------------------------------------------------------------
+
+module ifft_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  ICGx1_ASAP7_75t_R u_cell (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule

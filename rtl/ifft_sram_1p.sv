@@ -1,0 +1,48 @@
+// -----------------------------------------------------------------------------
+// ifft_sram_1p.sv   Single-port SRAM macro wrapper
+// -----------------------------------------------------------------------------
+
+module ifft_sram_1p #(
+  parameter int DEPTH = 256,
+  parameter int WIDTH = 128
+) (
+  input  logic                     clk,
+  input  logic                     enable,
+  input  logic                     write_enable,
+  input  logic [$clog2(DEPTH)-1:0] address,
+  input  logic [WIDTH-1:0]         write_data,
+  output logic [WIDTH-1:0]         read_data
+);
+
+  // Every branch names its block g_macro, so the macro is always at
+  // <wrapper>.g_macro.u_macro whichever shape is chosen.
+  if (DEPTH == 256 && WIDTH == 128) begin : g_macro
+    fakeram_256x128 u_macro (
+      .clk     (clk),
+      .ce_in   (enable),
+      .we_in   (write_enable),
+      .addr_in (address),
+      .wd_in   (write_data),
+      .rd_out  (read_data)
+    );
+  end else if (DEPTH == 256 && WIDTH == 64) begin : g_macro
+    fakeram_256x64 u_macro (
+      .clk     (clk),
+      .ce_in   (enable),
+      .we_in   (write_enable),
+      .addr_in (address),
+      .wd_in   (write_data),
+      .rd_out  (read_data)
+    );
+  end else if (DEPTH == 128 && WIDTH == 64) begin : g_macro
+    fakeram7_128x64 u_macro (
+      .clk     (clk),
+      .ce_in   (enable),
+      .we_in   (write_enable),
+      .addr_in (address),
+      .wd_in   (write_data),
+      .rd_out  (read_data)
+    );
+  end
+
+endmodule

@@ -1,0 +1,1318 @@
+// -----------------------------------------------------------------------------
+// ilheus_ifft_tb.sv   Top-level self-checking testbench
+// -----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module ilheus_ifft_tb;
+
+  // ---------------------------------------------------------------------------
+  // Constants
+  // ---------------------------------------------------------------------------
+
+  localparam real RING_PERIOD_NS = 10.0;
+  localparam real UL_PERIOD_NS   = 2.03451;
+  localparam real SETTLE_NS      = 0.1;
+  localparam real TASK_NS        = 0.2;
+
+  localparam int MAX_CONFIG   = 1024;
+  localparam int MAX_INPUT    = 65536;
+  localparam int MAX_EXPECTED = 131072;
+  localparam int MAX_SYMBOLS  = 2048;
+  localparam int MAX_ERRORS   = 10;
+
+  localparam int CORE_RESET_CYCLES = 32;
+  localparam int RING_RESET_CYCLES = 4;
+  localparam int UL_RESET_CYCLES   = 4;
+
+  localparam logic [9:0] ADDR_ID       = 10'h000;
+  localparam logic [9:0] ADDR_CONTROL  = 10'h001;
+  localparam logic [9:0] ADDR_STATUS   = 10'h002;
+  localparam logic [9:0] ADDR_FLUSH    = 10'h003;
+  localparam logic [9:0] ADDR_TW_INDEX = 10'h004;
+  localparam logic [9:0] ADDR_TW_DATA  = 10'h005;
+  localparam logic [9:0] ADDR_SLOT     = 10'h010;
+
+  localparam logic [31:0] ID_VALUE = 32'h1FF7_0001;
+
+  localparam int ST_SYNC_ERROR    = 0;
+  localparam int ST_TW_COLLISION  = 1;
+  localparam int ST_WRITE_COMMIT  = 8;
+  localparam int ST_FILLER        = 9;
+  localparam logic [31:0] STATUS_ALL = 32'h0000_03FF;
+
+  // ---------------------------------------------------------------------------
+  // Device under test
+  // ---------------------------------------------------------------------------
+
+  logic         clk_core = 1'b0;
+  logic         clk_ring = 1'b0;
+  logic         clk_ul   = 1'b0;
+  logic         core_rst_n = 1'b0;
+  logic         ring_rst_n = 1'b0;
+  logic         ul_rst_n   = 1'b0;
+  logic         sync_in    = 1'b0;
+  logic         ring_in_valid = 1'b0;
+  logic [31:0]  ring_in_data  = '0;
+  logic         ring_out_valid;
+  logic [31:0]  ring_out_data;
+  logic         s_axis_tvalid = 1'b0;
+  logic         s_axis_tready;
+  logic [127:0] s_axis_tdata  = '0;
+  logic         s_axis_tlast  = 1'b0;
+  logic [7:0]   s_axis_tuser  = '0;
+  logic         m_axis_tvalid;
+  logic         m_axis_tready = 1'b1;
+  logic [63:0]  m_axis_tdata;
+  logic         m_axis_tlast;
+  logic [7:0]   m_axis_tuser;
+  logic         ul_in_valid = 1'b0;
+  logic [255:0] ul_in_data  = '0;
+  logic         ul_out_valid;
+  logic [255:0] ul_out_data;
+  logic         scan_mode = 1'b0;
+  logic         scan_en   = 1'b0;
+  logic [15:0]  scan_in   = '0;
+  logic [15:0]  scan_out;
+
+  ilheus_ifft dut (
+    .clk_core       (clk_core),
+    .clk_ring       (clk_ring),
+    .clk_ul         (clk_ul),
+    .core_rst_n     (core_rst_n),
+    .ring_rst_n     (ring_rst_n),
+    .ul_rst_n       (ul_rst_n),
+    .sync_in        (sync_in),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tready  (s_axis_tready),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tlast   (s_axis_tlast),
+    .s_axis_tuser   (s_axis_tuser),
+    .m_axis_tvalid  (m_axis_tvalid),
+    .m_axis_tready  (m_axis_tready),
+    .m_axis_tdata   (m_axis_tdata),
+    .m_axis_tlast   (m_axis_tlast),
+    .m_axis_tuser   (m_axis_tuser),
+    .ul_in_valid    (ul_in_valid),
+    .ul_in_data     (ul_in_data),
+    .ul_out_valid   (ul_out_valid),
+    .ul_out_data    (ul_out_data),
+    .scan_mode      (scan_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Run options and verdict
+  // ---------------------------------------------------------------------------
+
+  string test_name = "workload";
+  int    seed      = 1;
+  real   core_period_ns = 0.94118;
+  int    error_count = 0;
+
+  task automatic finish_bench();
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", error_count);
+    $finish;
+  endtask
+
+  function automatic void fail(string message);
+    error_count++;
+    $display("ERROR at %0.3f ns: %s", $realtime, message);
+    if (error_count >= MAX_ERRORS) begin
+      $display("BENCH FAIL (stopped after %0d errors)", error_count);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0.3f ns] %s", $realtime, message);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Clocks
+  // ---------------------------------------------------------------------------
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    #0.37;
+    forever begin
+      clk_core = 1'b1;
+      #(core_period_ns / 2.0);
+      clk_core = 1'b0;
+      #(core_period_ns / 2.0);
+    end
+  end
+
+  initial begin
+    #1.13;
+    forever begin
+      clk_ring = 1'b1;
+      #(RING_PERIOD_NS / 2.0);
+      clk_ring = 1'b0;
+      #(RING_PERIOD_NS / 2.0);
+    end
+  end
+
+  initial begin
+    #0.71;
+    forever begin
+      clk_ul = 1'b1;
+      #(UL_PERIOD_NS / 2.0);
+      clk_ul = 1'b0;
+      #(UL_PERIOD_NS / 2.0);
+    end
+  end
+
+  // Edge counters. The interface processes act SETTLE_NS after a rising
+  // edge, when the counters already hold the number of that edge.
+  longint core_edge = 0;
+  longint ring_edge = 0;
+  longint ul_edge   = 0;
+
+  always @(posedge clk_core) core_edge++;
+  always @(posedge clk_ring) ring_edge++;
+  always @(posedge clk_ul)   ul_edge++;
+
+  // Sequences resume TASK_NS after an edge, behind the interface processes,
+  // so what they queue is driven from the next edge on.
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge clk_core);
+    #(TASK_NS);
+  endtask
+
+  task automatic ring_cycles(int count);
+    repeat (count) @(posedge clk_ring);
+    #(TASK_NS);
+  endtask
+
+  task automatic ul_cycles(int count);
+    repeat (count) @(posedge clk_ul);
+    #(TASK_NS);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Divided clock phase
+  // ---------------------------------------------------------------------------
+
+  // The divided clocks rise together at clk_core edge E0 + 4 + 4k, E0 being
+  // the edge that first samples sync_in high during core reset.
+  bit     phase_known = 1'b0;
+  longint sync_edge   = 0;
+
+  function automatic bit is_div4_edge(longint number);
+    return phase_known && number >= sync_edge + 4 && (number - sync_edge) % 4 == 0;
+  endfunction
+
+  function automatic bit is_div2_edge(longint number);
+    return phase_known && number >= sync_edge + 4 && (number - sync_edge) % 2 == 0;
+  endfunction
+
+  // One-cycle sync pulse, placed so that E0 lies offset edges after a
+  // clk_div4 edge. Only a pulse inside core reset moves the phase.
+  task automatic pulse_sync(bit in_reset, int offset);
+    core_cycles(1);
+    while (phase_known && ((core_edge + 1 - sync_edge) % 4) != offset)
+      core_cycles(1);
+    sync_in = 1'b1;
+    if (in_reset || !phase_known) begin
+      sync_edge   = core_edge + 1;
+      phase_known = 1'b1;
+    end
+    core_cycles(1);
+    sync_in = 1'b0;
+  endtask
+
+  task automatic wait_div4_edge();
+    do
+      core_cycles(1);
+    while (!is_div4_edge(core_edge));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Case files
+  // ---------------------------------------------------------------------------
+
+  logic [47:0]  config_mem   [MAX_CONFIG];
+  logic [31:0]  twiddle_mem  [512];
+  logic [139:0] input_mem    [MAX_INPUT];
+  logic [75:0]  expected_mem [MAX_EXPECTED];
+  logic [31:0]  symbol_mem   [MAX_SYMBOLS];
+  logic [31:0]  count_mem    [4];
+  logic [31:0]  status_mem   [1];
+  int           symbol_first [MAX_SYMBOLS + 1];
+
+  string case_name = "";
+  int    config_count;
+  int    input_count;
+  int    expected_count;
+  int    symbol_count;
+
+  task automatic load_case(string name);
+    string folder;
+    folder = {"tests/cases/", name, "/"};
+    foreach (count_mem[i]) count_mem[i] = '1;
+    $readmemh({folder, "counts.hex"}, count_mem);
+    if (count_mem[3] === '1 || $isunknown(count_mem[3])) begin
+      fail({"cannot read ", folder, "counts.hex"});
+      finish_bench();
+    end
+    config_count   = count_mem[0];
+    input_count    = count_mem[1];
+    expected_count = count_mem[2];
+    symbol_count   = count_mem[3];
+    if (config_count > MAX_CONFIG || input_count > MAX_INPUT || expected_count > MAX_EXPECTED
+        || symbol_count > MAX_SYMBOLS || symbol_count < 1) begin
+      fail($sformatf("case %s is larger than the bench holds", name));
+      finish_bench();
+    end
+    $readmemh({folder, "config.hex"},   config_mem,   0, config_count - 1);
+    $readmemh({folder, "twiddle.hex"},  twiddle_mem);
+    $readmemh({folder, "input.hex"},    input_mem,    0, input_count - 1);
+    $readmemh({folder, "expected.hex"}, expected_mem, 0, expected_count - 1);
+    $readmemh({folder, "symbols.hex"},  symbol_mem,   0, symbol_count - 1);
+    $readmemh({folder, "status.hex"},   status_mem);
+    symbol_first[0] = 0;
+    for (int s = 0; s < symbol_count; s++)
+      symbol_first[s + 1] = symbol_first[s] + (symbol_mem[s][31:16] + symbol_mem[s][15:0]) / 2;
+    if (symbol_first[symbol_count] != expected_count) begin
+      fail($sformatf("case %s: symbols.hex gives %0d beats, counts.hex %0d", name,
+                     symbol_first[symbol_count], expected_count));
+      finish_bench();
+    end
+    case_name = name;
+    note($sformatf("case %s: %0d config writes, %0d input beats, %0d output beats, %0d symbols",
+                   name, config_count, input_count, expected_count, symbol_count));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Input stream (clk_div4)
+  // ---------------------------------------------------------------------------
+
+  bit     in_run       = 1'b0;
+  bit     in_hold      = 1'b0;
+  int     in_gap_pct   = 0;
+  int     in_taken     = 0;
+  bit     in_ready_seen = 1'b0;
+
+  function automatic void present_beat(int index);
+    s_axis_tvalid = 1'b1;
+    s_axis_tlast  = input_mem[index][136];
+    s_axis_tuser  = input_mem[index][135:128];
+    s_axis_tdata  = input_mem[index][127:0];
+  endfunction
+
+  function automatic void input_step();
+    bit taken;
+    taken = s_axis_tvalid && in_ready_seen;
+    if (taken) begin
+      if (core_quiet)
+        fail($sformatf("s_axis beat %0d taken during core reset", in_taken));
+      in_taken++;
+    end
+    if (core_quiet && s_axis_tready !== 1'b0)
+      fail("s_axis_tready high during core reset");
+    if (in_hold) begin
+      // keep the current beat on the bus
+    end else if (in_run && in_taken < input_count) begin
+      if (!(s_axis_tvalid && !taken)) begin
+        if (in_gap_pct == 0 || $urandom_range(99) >= in_gap_pct)
+          present_beat(in_taken);
+        else
+          s_axis_tvalid = 1'b0;
+      end
+    end else begin
+      s_axis_tvalid = 1'b0;
+    end
+    in_ready_seen = (s_axis_tready === 1'b1);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Output stream (clk_div2)
+  // ---------------------------------------------------------------------------
+
+  bit          out_run        = 1'b0;
+  bit          out_discard    = 1'b0;
+  int          out_stall_pct  = 0;
+  int          out_index      = 0;
+  int          out_symbol     = 0;
+  bit          out_valid_seen = 1'b0;
+  bit          out_ready_given = 1'b1;
+  logic [72:0] out_beat_seen;
+  realtime     symbol_start [MAX_SYMBOLS];
+
+  function automatic void receive_beat(logic [72:0] beat);
+    logic [72:0] want;
+    if (out_discard || !core_reset_seen)
+      return;
+    if (!out_run || out_index >= expected_count) begin
+      fail($sformatf("unexpected m_axis beat %0d: tlast %0b tuser %02h tdata %016h",
+                     out_index, beat[72], beat[71:64], beat[63:0]));
+      out_index++;
+      return;
+    end
+    want = expected_mem[out_index][72:0];
+    if (out_index == symbol_first[out_symbol])
+      symbol_start[out_symbol] = $realtime - SETTLE_NS;
+    if (beat !== want)
+      fail($sformatf("%s m_axis beat %0d (symbol %0d): expected tlast %0b tuser %02h tdata %016h, got tlast %0b tuser %02h tdata %016h",
+                     case_name, out_index, out_symbol, want[72], want[71:64], want[63:0],
+                     beat[72], beat[71:64], beat[63:0]));
+    out_index++;
+    if (out_index == symbol_first[out_symbol + 1])
+      out_symbol++;
+  endfunction
+
+  function automatic void output_step();
+    if (out_valid_seen && out_ready_given)
+      receive_beat(out_beat_seen);
+    else if (out_valid_seen && !core_quiet && core_rst_n
+             && (m_axis_tvalid !== 1'b1 || {m_axis_tlast, m_axis_tuser, m_axis_tdata} !== out_beat_seen))
+      fail($sformatf("m_axis beat %0d changed while m_axis_tready was low", out_index));
+    if (core_quiet && m_axis_tvalid !== 1'b0)
+      fail("m_axis_tvalid high during core reset");
+    out_valid_seen = (m_axis_tvalid === 1'b1);
+    out_beat_seen  = {m_axis_tlast, m_axis_tuser, m_axis_tdata};
+    m_axis_tready  = (out_stall_pct == 0) ? 1'b1 : ($urandom_range(99) >= out_stall_pct);
+    out_ready_given = m_axis_tready;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // clk_core process
+  // ---------------------------------------------------------------------------
+
+  // Outputs are judged only once a reset has acted on them, because the
+  // registers may start in any state.
+  bit core_quiet      = 1'b0;
+  bit core_reset_seen = 1'b0;
+  bit ring_reset_seen = 1'b0;
+
+  always @(posedge core_quiet) core_reset_seen = 1'b1;
+  always @(posedge ring_quiet) ring_reset_seen = 1'b1;
+
+  initial forever begin
+    @(posedge clk_core);
+    #(SETTLE_NS);
+    if (is_div2_edge(core_edge))
+      output_step();
+    if (is_div4_edge(core_edge))
+      input_step();
+  end
+
+  // ---------------------------------------------------------------------------
+  // Ring controller
+  // ---------------------------------------------------------------------------
+
+  typedef struct {
+    logic        valid;
+    logic [31:0] data;
+    bit          header;
+  } ring_word_t;
+
+  typedef struct {
+    logic [31:0] header;
+    logic [31:0] data;
+    int          number;
+  } ring_frame_t;
+
+  ring_word_t  ring_tx [$];
+  ring_frame_t ring_pending [$];
+  longint      ring_sent_edge [$];
+  logic [31:0] ring_result [int];
+  int          ring_queued   = 0;
+  int          ring_returned = 0;
+  int          ring_rx_state = 0;
+  logic [31:0] ring_rx_header;
+  bit          ring_quiet    = 1'b0;
+  bit          ring_raw      = 1'b0;
+  logic [31:0] ring_raw_words [$];
+  int          ring_raw_seen = 0;
+
+  function automatic logic [31:0] make_header(logic [9:0] address, bit read, int hop = 0, bit done = 1'b0);
+    return {done, 7'(hop), read, 13'd0, address};
+  endfunction
+
+  function automatic void ring_check_frame(logic [31:0] header, logic [31:0] data);
+    ring_frame_t sent;
+    logic [31:0] want;
+    bit          taken;
+    if (ring_pending.size() == 0) begin
+      fail($sformatf("unexpected frame on ring_out: %08h %08h", header, data));
+      return;
+    end
+    sent  = ring_pending.pop_front();
+    taken = !sent.header[31] && sent.header[30:24] == 0;
+    if (taken)
+      want = sent.header | 32'h8000_0000;
+    else if (!sent.header[31])
+      want = {1'b0, sent.header[30:24] - 7'd1, sent.header[23:0]};
+    else
+      want = sent.header;
+    if (header !== want)
+      fail($sformatf("ring frame %0d header: expected %08h, got %08h", sent.number, want, header));
+    if (taken && sent.header[23])
+      ring_result[sent.number] = data;
+    else if (data !== sent.data)
+      fail($sformatf("ring frame %0d data word: expected %08h unchanged, got %08h", sent.number, sent.data, data));
+    ring_returned = sent.number + 1;
+  endfunction
+
+  function automatic void ring_monitor_step();
+    if (!ring_reset_seen)
+      return;
+    if (ring_quiet && ring_out_valid !== 1'b0)
+      fail("ring_out_valid high during ring reset");
+    // A frame that the reset cut is abandoned
+    if (ring_rst_n !== 1'b1) begin
+      ring_rx_state = 0;
+      return;
+    end
+    if (ring_raw) begin
+      if (ring_out_valid === 1'b1) begin
+        if (ring_out_data inside {ring_raw_words})
+          ring_raw_seen++;
+        else
+          fail($sformatf("ring_out word %08h after reset is not the word sent", ring_out_data));
+      end
+      return;
+    end
+    case (ring_rx_state)
+      0: if (ring_out_valid === 1'b1) begin
+           ring_rx_header = ring_out_data;
+           ring_rx_state  = 1;
+           if (ring_sent_edge.size() > 0) begin
+             int latency = int'(ring_edge - ring_sent_edge.pop_front());
+             if (latency != 1)
+               fail($sformatf("ring header %08h took %0d clk_ring cycles through the node", ring_out_data, latency));
+           end
+         end
+      1: begin
+           if (ring_out_valid !== 1'b1)
+             fail($sformatf("ring header %08h returned without its data word", ring_rx_header));
+           else
+             ring_check_frame(ring_rx_header, ring_out_data);
+           ring_rx_state = 2;
+         end
+      default: begin
+           if (ring_out_valid === 1'b1)
+             fail("ring_out has no idle cycle after a frame");
+           ring_rx_state = 0;
+         end
+    endcase
+  endfunction
+
+  function automatic void ring_driver_step();
+    ring_word_t word;
+    if (ring_tx.size() == 0) begin
+      ring_in_valid = 1'b0;
+      return;
+    end
+    word = ring_tx.pop_front();
+    ring_in_valid = word.valid;
+    ring_in_data  = word.data;
+    if (word.header)
+      ring_sent_edge.push_back(ring_edge);
+  endfunction
+
+  initial forever begin
+    @(posedge clk_ring);
+    #(SETTLE_NS);
+    ring_monitor_step();
+    ring_driver_step();
+  end
+
+  // Queue one frame (header, data, idle). Returns the frame number.
+  function automatic int ring_frame(logic [31:0] header, logic [31:0] data);
+    ring_frame_t frame;
+    frame.header = header;
+    frame.data   = data;
+    frame.number = ring_queued++;
+    ring_pending.push_back(frame);
+    ring_tx.push_back('{1'b1, header, 1'b1});
+    ring_tx.push_back('{1'b1, data, 1'b0});
+    ring_tx.push_back('{1'b0, 32'h0, 1'b0});
+    return frame.number;
+  endfunction
+
+  task automatic ring_write(logic [9:0] address, logic [31:0] data);
+    void'(ring_frame(make_header(address, 1'b0), data));
+  endtask
+
+  task automatic ring_wait(int number);
+    int limit = 40 + 4 * ring_tx.size();
+    while (ring_returned <= number && limit > 0) begin
+      ring_cycles(1);
+      limit--;
+    end
+    if (ring_returned <= number) begin
+      fail($sformatf("ring frame %0d did not return", number));
+      finish_bench();
+    end
+  endtask
+
+  task automatic ring_read(logic [9:0] address, output logic [31:0] data);
+    int number;
+    number = ring_frame(make_header(address, 1'b1), 32'h0);
+    ring_wait(number);
+    data = ring_result.exists(number) ? ring_result[number] : 'x;
+    ring_result.delete(number);
+  endtask
+
+  task automatic ring_drain();
+    if (ring_queued > 0)
+      ring_wait(ring_queued - 1);
+  endtask
+
+  // Forget frames that a ring reset may have cut
+  task automatic ring_forget();
+    ring_tx.delete();
+    ring_pending.delete();
+    ring_sent_edge.delete();
+    ring_rx_state = 0;
+    ring_returned = ring_queued;
+    ring_in_valid = 1'b0;
+  endtask
+
+  task automatic expect_register(logic [9:0] address, logic [31:0] want, logic [31:0] mask = '1);
+    logic [31:0] got;
+    ring_read(address, got);
+    if ((got & mask) !== (want & mask))
+      fail($sformatf("register %03h: expected %08h (mask %08h), got %08h", address, want, mask, got));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Uplink (clk_ul)
+  // ---------------------------------------------------------------------------
+
+  // ul_out in the cycle after edge m must hold what ul_in held at edge m - 1.
+  // Around a ul_rst_n pulse the output may only drop valid, and it must be
+  // idle from the third edge after the port falls until the port has been
+  // high for two edges.
+  logic [256:0] ul_sampled_prev = '0;
+  bit     ul_check   = 1'b0;
+  longint ul_fall_edge = -1;
+  longint ul_rise_edge = -1;
+  int     ul_checked = 0;
+
+  function automatic void ul_step();
+    logic [256:0] sampled;
+    bit strict, quiet;
+    sampled = {ul_in_valid, ul_in_data};
+    strict  = ul_check;
+    quiet   = 1'b0;
+    if (ul_fall_edge >= 0) begin
+      if (ul_edge >= ul_fall_edge && (ul_rise_edge < 0 || ul_edge <= ul_rise_edge + 2)) begin
+        strict = 1'b0;
+        quiet  = ul_edge >= ul_fall_edge + 3;
+      end
+    end
+    if (ul_check) begin
+      if (quiet) begin
+        if (ul_out_valid !== 1'b0)
+          fail("ul_out_valid high during uplink reset");
+      end else if (strict) begin
+        if (ul_out_valid !== ul_sampled_prev[256])
+          fail($sformatf("ul_out_valid %b, expected %b", ul_out_valid, ul_sampled_prev[256]));
+        else if (ul_sampled_prev[256] && ul_out_data !== ul_sampled_prev[255:0])
+          fail($sformatf("ul_out_data %064h, expected %064h", ul_out_data, ul_sampled_prev[255:0]));
+        ul_checked++;
+      end else if (ul_out_valid !== 1'b0) begin
+        if (!ul_sampled_prev[256] || ul_out_data !== ul_sampled_prev[255:0])
+          fail("ul_out word near an uplink reset is not the input of two edges before");
+      end
+    end
+    ul_sampled_prev = sampled;
+    // A valid word in the first cycles after a release
+    if (ul_rise_edge >= 0 && ul_edge >= ul_rise_edge - 1 && ul_edge <= ul_rise_edge + 2)
+      ul_in_valid = 1'b1;
+    else
+      ul_in_valid = $urandom_range(1);
+    for (int i = 0; i < 8; i++)
+      ul_in_data[32*i +: 32] = $urandom();
+  endfunction
+
+  initial forever begin
+    @(posedge clk_ul);
+    #(SETTLE_NS);
+    ul_step();
+  end
+
+  // ---------------------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------------------
+
+  // Core reset of the given length, extended while core_hold is set. The
+  // sync pulse comes 8 cycles in and moves the clk_div4 phase by phase_shift.
+  // The port rises after a clk_core edge that is release_phase edges past a
+  // clk_div4 rising edge.
+  bit core_hold = 1'b0;
+
+  task automatic core_reset(int length = CORE_RESET_CYCLES, int phase_shift = 0, int release_phase = -1,
+                            bit already_low = 1'b0);
+    longint fall_edge;
+    if (!already_low) begin
+      core_cycles(1);
+      core_rst_n = 1'b0;
+    end
+    fall_edge = core_edge;
+    core_cycles(7);
+    pulse_sync(1'b1, phase_shift);
+    core_cycles(7);
+    core_quiet  = 1'b1;
+    out_discard = 1'b0;
+    while (core_edge < fall_edge + length || core_hold)
+      core_cycles(1);
+    if (release_phase >= 0)
+      while ((core_edge - sync_edge) % 4 != release_phase)
+        core_cycles(1);
+    core_quiet = 1'b0;
+    core_rst_n = 1'b1;
+  endtask
+
+  // The port rises after length cycles. With after = 1 the next frame queued
+  // starts in the first ring cycle in which the node is out of reset.
+  task automatic ring_reset(int length = RING_RESET_CYCLES, int after = 2);
+    ring_cycles(1);
+    ring_rst_n = 1'b0;
+    ring_forget();
+    ring_cycles(3);
+    ring_quiet = 1'b1;
+    ring_cycles(length - 3);
+    ring_quiet = 1'b0;
+    ring_rst_n = 1'b1;
+    ring_cycles(after);
+  endtask
+
+  task automatic ul_reset(int length = UL_RESET_CYCLES);
+    ul_cycles(1);
+    ul_rst_n     = 1'b0;
+    ul_fall_edge = ul_edge + 1;
+    ul_rise_edge = -1;
+    ul_cycles(length);
+    ul_rst_n     = 1'b1;
+    ul_rise_edge = ul_edge + 1;
+  endtask
+
+  // All three ports fall together and each rises after its minimum length
+  task automatic reset_everything();
+    core_cycles(1);
+    core_rst_n   = 1'b0;
+    ring_rst_n   = 1'b0;
+    ul_rst_n     = 1'b0;
+    ul_fall_edge = ul_edge + 1;
+    ul_rise_edge = -1;
+    ring_forget();
+    fork
+      core_reset(CORE_RESET_CYCLES, 0, -1, 1'b1);
+      begin
+        ring_cycles(3);
+        ring_quiet = 1'b1;
+        ring_cycles(RING_RESET_CYCLES - 3);
+        ring_quiet = 1'b0;
+        ring_rst_n = 1'b1;
+        ring_cycles(2);
+      end
+      begin
+        ul_cycles(UL_RESET_CYCLES);
+        ul_rst_n     = 1'b1;
+        ul_rise_edge = ul_edge + 1;
+      end
+    join
+  endtask
+
+  task automatic power_up(int release_phase = -1);
+    fork
+      begin
+        core_cycles(2);
+        core_reset(CORE_RESET_CYCLES, 0, release_phase);
+      end
+      begin
+        ring_cycles(3);
+        ring_quiet = 1'b1;
+        ring_cycles(RING_RESET_CYCLES - 3);
+        ring_quiet = 1'b0;
+        ring_rst_n = 1'b1;
+        ring_cycles(3);
+      end
+      begin
+        ul_cycles(UL_RESET_CYCLES);
+        ul_fall_edge = 0;
+        ul_rise_edge = ul_edge + 1;
+        ul_rst_n = 1'b1;
+        ul_check = 1'b1;
+      end
+    join
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Register access sequences
+  // ---------------------------------------------------------------------------
+
+  function automatic logic [31:0] register_mask(logic [9:0] address);
+    if (address >= ADDR_SLOT && address < ADDR_SLOT + 64)
+      case (address[2:0])
+        3'd0:    return 32'h0FFF_1F0F;
+        3'd1:    return 32'h03FF_03FF;
+        3'd2:    return 32'h0000_0FFF;
+        3'd3:    return 32'hFFFF_FFFF;
+        3'd4:    return 32'hFFFF_FFFF;
+        default: return 32'h0;
+      endcase
+    case (address)
+      ADDR_CONTROL:  return 32'h0000_0003;
+      ADDR_FLUSH:    return 32'h0000_FFFF;
+      ADDR_TW_INDEX: return 32'h0000_01FF;
+      default:       return 32'h0;
+    endcase
+  endfunction
+
+  task automatic load_twiddle();
+    ring_write(ADDR_TW_INDEX, 32'd0);
+    for (int e = 0; e < 512; e++)
+      ring_write(ADDR_TW_DATA, twiddle_mem[e]);
+  endtask
+
+  task automatic send_config();
+    for (int i = 0; i < config_count; i++)
+      ring_write(config_mem[i][41:32], config_mem[i][31:0]);
+  endtask
+
+  task automatic wait_commit_done();
+    logic [31:0] control;
+    int polls = 0;
+    do begin
+      ring_read(ADDR_CONTROL, control);
+      polls++;
+    end while (control[1] !== 1'b0 && polls < 50);
+    if (control[1] !== 1'b0)
+      fail($sformatf("CONTROL.commit still reads %b after %0d polls", control[1], polls));
+  endtask
+
+  task automatic commit(bit run);
+    ring_write(ADDR_CONTROL, {30'd0, 1'b1, run});
+    wait_commit_done();
+  endtask
+
+  task automatic clear_status();
+    ring_write(ADDR_STATUS, STATUS_ALL);
+    ring_drain();
+    ring_cycles(12);
+  endtask
+
+  task automatic bring_up(bit with_twiddle = 1'b1);
+    if (with_twiddle)
+      load_twiddle();
+    send_config();
+    commit(1'b0);
+    clear_status();
+    ring_write(ADDR_CONTROL, 32'd1);
+    ring_drain();
+  endtask
+
+  task automatic wait_status_bit(int bit_index, bit want, int polls = 20);
+    logic [31:0] status;
+    do begin
+      ring_read(ADDR_STATUS, status);
+      polls--;
+    end while (status[bit_index] !== want && polls > 0);
+    if (status[bit_index] !== want)
+      fail($sformatf("STATUS bit %0d did not read %b (STATUS %08h)", bit_index, want, status));
+  endtask
+
+  task automatic check_status(logic [9:0] required = '0, logic [9:0] ignored = '0);
+    logic [31:0] status;
+    logic [9:0]  want;
+    logic [9:0]  mask;
+    ring_cycles(8);
+    ring_read(ADDR_STATUS, status);
+    want = status_mem[0][9:0] | required;
+    mask = ~ignored;
+    if ((status[9:0] & mask) !== (want & mask))
+      fail($sformatf("%s STATUS: expected %03h, got %03h (bits %03h not compared)",
+                     case_name, want & mask, status[9:0], ~mask));
+    if (status[31:10] !== '0)
+      fail($sformatf("STATUS reserved bits read %08h", status));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Data cases
+  // ---------------------------------------------------------------------------
+
+  task automatic start_stream(int gap_pct, int stall_pct);
+    in_gap_pct    = gap_pct;
+    out_stall_pct = stall_pct;
+    in_taken      = 0;
+    in_hold       = 1'b0;
+    out_index     = 0;
+    out_symbol    = 0;
+    out_discard   = 1'b0;
+    out_run       = 1'b1;
+    in_run        = 1'b1;
+  endtask
+
+  // Abandon the case. Beats still leaving are dropped until the next core
+  // reset or the next case.
+  task automatic stop_stream();
+    in_run      = 1'b0;
+    out_run     = 1'b0;
+    out_discard = 1'b1;
+  endtask
+
+  // Beat 0 of the case goes out in the first clk_div4 cycle after release
+  task automatic start_stream_after_reset(int gap_pct, int stall_pct);
+    wait_div4_edge();
+    start_stream(gap_pct, stall_pct);
+    present_beat(0);
+  endtask
+
+  function automatic int first_symbol_beats();
+    return (symbol_mem[0][31:16] + symbol_mem[0][15:0]) / 2;
+  endfunction
+
+  task automatic wait_output(int beats, real limit_us);
+    realtime limit = $realtime + limit_us * 1000.0;
+    while (out_index < beats && $realtime < limit)
+      core_cycles(64);
+    if (out_index < beats) begin
+      fail($sformatf("%s: %0d of %0d output beats and %0d of %0d input beats after %0.0f us",
+                     case_name, out_index, beats, in_taken, input_count, limit_us));
+      finish_bench();
+    end
+  endtask
+
+  // Every expected beat, no beat after them, then STATUS
+  task automatic finish_case(real limit_us, logic [9:0] required = '0, logic [9:0] ignored = '0);
+    wait_output(expected_count, limit_us);
+    if (in_taken != input_count)
+      fail($sformatf("%s: %0d of %0d input beats taken at the end", case_name, in_taken, input_count));
+    core_cycles(400);
+    check_status(required, ignored | (10'd1 << ST_FILLER));
+    stop_stream();
+  endtask
+
+  task automatic print_rate(string figure);
+    real samples = 0.0;
+    real span_ns;
+    if (out_symbol < 10) begin
+      fail($sformatf("%s has %0d output symbols, the rate needs at least ten", case_name, out_symbol));
+      return;
+    end
+    for (int s = 1; s < out_symbol - 1; s++)
+      samples += real'(symbol_mem[s][31:16]);
+    span_ns = symbol_start[out_symbol - 1] - symbol_start[1];
+    $display("FIGURE %s %0.1f", figure, samples * 1000.0 / span_ns);
+  endtask
+
+  task automatic run_plain_case(string name, int gap_pct, int stall_pct, string figure = "");
+    load_case(name);
+    power_up();
+    bring_up();
+    start_stream(gap_pct, stall_pct);
+    if (figure != "") begin
+      // Fillers must not start while the input is continuous.
+      wait (in_taken >= input_count - 2);
+      expect_register(ADDR_STATUS, 32'h0, 32'h1 << ST_FILLER);
+    end
+    finish_case(400.0);
+    if (figure != "")
+      print_rate(figure);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // test=reset_core
+  // ---------------------------------------------------------------------------
+
+  // Registers set again while the core is held in reset. run is cleared and
+  // the commit left pending, it is taken once the core is released.
+  task automatic set_up_in_core_reset(bit with_twiddle);
+    expect_register(ADDR_ID, ID_VALUE);
+    ring_write(ADDR_CONTROL, 32'h0);
+    if (with_twiddle)
+      load_twiddle();
+    send_config();
+    clear_status();
+    ring_write(ADDR_CONTROL, 32'h2);
+    expect_register(ADDR_CONTROL, 32'h2);
+    core_hold = 1'b0;
+  endtask
+
+  // Beat 0 is on s_axis from the first clk_div4 cycle after release, before
+  // the commit has finished and run is set.
+  task automatic resume_after_core_reset();
+    start_stream_after_reset(0, 0);
+    wait_commit_done();
+    ring_write(ADDR_CONTROL, 32'h1);
+    ring_drain();
+  endtask
+
+  task automatic test_reset_core();
+    load_case("short");
+
+    // Power-up with the twiddle table loaded entirely during core reset
+    core_hold = 1'b1;
+    fork
+      power_up(0);
+      begin
+        wait (ring_rst_n);
+        ring_cycles(3);
+        set_up_in_core_reset(1'b1);
+      end
+    join
+    note("core reset released 0 edges after a clk_div4 edge");
+    resume_after_core_reset();
+
+    // Mid-traffic resets released at the other three phases, each one moving
+    // the divided clocks by a different amount
+    for (int phase = 1; phase < 4; phase++) begin
+      wait_output(expected_count * (30 + $urandom_range(50)) / 100, 200.0);
+      note($sformatf("core reset after %0d output beats", out_index));
+      in_hold   = 1'b1;
+      core_hold = 1'b1;
+      fork
+        core_reset(CORE_RESET_CYCLES, phase, phase);
+        begin
+          core_cycles(20);
+          set_up_in_core_reset(1'b0);
+        end
+      join
+      note($sformatf("core reset released %0d edges after a clk_div4 edge", phase));
+      resume_after_core_reset();
+    end
+
+    // A sync pulse outside reset at a wrong phase sets sync_error and keeps
+    // the phase
+    wait_output(expected_count / 3, 200.0);
+    pulse_sync(1'b0, 2);
+    wait_status_bit(ST_SYNC_ERROR, 1'b1);
+    finish_case(400.0, 10'd1 << ST_SYNC_ERROR);
+    expect_register(ADDR_CONTROL, 32'h1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // test=reset_ring
+  // ---------------------------------------------------------------------------
+
+  // A run of valid words with no idle through a ring reset. The words look
+  // like write headers for two phase-increment registers, so a node that
+  // decoded any of them as a frame would change a register or a header.
+  task automatic ring_reset_without_idle(int release_offset);
+    logic [9:0]  address_6, address_7;
+    logic [31:0] kept_6, kept_7;
+    address_6 = ADDR_SLOT + 8 * 6 + 4;
+    address_7 = ADDR_SLOT + 8 * 7 + 4;
+    kept_6 = 32'h5A5A_A5A5;
+    kept_7 = 32'hA5A5_5A5A;
+    ring_write(address_6, kept_6);
+    ring_write(address_7, kept_7);
+    ring_drain();
+    ring_cycles(2);
+
+    ring_rst_n = 1'b0;
+    ring_forget();
+    ring_raw = 1'b1;
+    ring_raw_words = '{make_header(address_7, 1'b0), make_header(address_6, 1'b0)};
+    ring_raw_seen = 0;
+    for (int i = 0; i < 24; i++)
+      ring_tx.push_back('{1'b1, ring_raw_words[i % 2], 1'b0});
+    ring_cycles(3);
+    ring_quiet = 1'b1;
+    ring_cycles(RING_RESET_CYCLES - 3 + release_offset);
+    ring_quiet = 1'b0;
+    ring_rst_n = 1'b1;
+    while (ring_tx.size() > 0)
+      ring_cycles(1);
+    ring_cycles(6);
+    ring_raw = 1'b0;
+    if (ring_raw_seen < 8)
+      fail($sformatf("only %0d words forwarded after the ring reset", ring_raw_seen));
+    ring_forget();
+    expect_register(address_6, kept_6);
+    expect_register(address_7, kept_7);
+  endtask
+
+  task automatic test_reset_ring();
+    int seen;
+    load_case("workload");
+    power_up();
+    bring_up();
+    start_stream(0, 0);
+
+    // Ring reset alone in mid-traffic, with a read in flight. run clears, so
+    // the output must stop on a symbol boundary before the case ends, and
+    // the symbols already issued must leave bit-exact.
+    wait_output(expected_count * (10 + $urandom_range(20)) / 100, 200.0);
+    note($sformatf("ring reset after %0d output beats", out_index));
+    void'(ring_frame(make_header(ADDR_ID, 1'b1), 32'h0));
+    ring_cycles(1);
+    ring_reset(RING_RESET_CYCLES, 1);
+    expect_register(ADDR_ID, ID_VALUE);
+    expect_register(ADDR_CONTROL, 32'h0, 32'h3);
+    for (int i = 0; i < config_count; i++)
+      expect_register(config_mem[i][41:32], config_mem[i][31:0], register_mask(config_mem[i][41:32]));
+    do begin
+      seen = out_index;
+      core_cycles(8192);
+    end while (out_index != seen);
+    if (out_index != symbol_first[out_symbol] || out_index >= expected_count)
+      fail($sformatf("output stopped at beat %0d of %0d after the ring reset", out_index, expected_count));
+    note($sformatf("output stopped after %0d of %0d beats with run cleared", out_index, expected_count));
+    stop_stream();
+
+    // Reset released between a header and its data word, both parities
+    ring_reset_without_idle(0);
+    ring_reset_without_idle(1);
+
+    // Ring reset in each ring cycle of a commit. The register file keeps the
+    // set, so the old and new shadows are the case's and the output must be
+    // bit-exact. The core reset before each one restarts the ramp phases.
+    load_case("short");
+    send_config();
+    for (int offset = 0; offset < 10; offset++) begin
+      core_reset();
+      commit(1'b0);
+      ring_write(ADDR_CONTROL, 32'h2);
+      while (ring_tx.size() > 1)
+        ring_cycles(1);
+      ring_cycles(offset);
+      ring_reset();
+      expect_register(ADDR_CONTROL, 32'h0, 32'h3);
+      clear_status();
+      ring_write(ADDR_CONTROL, 32'h1);
+      ring_drain();
+      start_stream(0, 0);
+      if (offset < 9) begin
+        wait_output(first_symbol_beats(), 200.0);
+        stop_stream();
+        ring_write(ADDR_CONTROL, 32'h0);
+        ring_drain();
+      end else begin
+        finish_case(400.0);
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // test=reset_ul
+  // ---------------------------------------------------------------------------
+
+  task automatic test_reset_ul();
+    load_case("short");
+    power_up();
+    bring_up();
+    start_stream(0, 0);
+    for (int i = 0; i < 6; i++) begin
+      ul_cycles(20 + $urandom_range(200));
+      ul_reset(UL_RESET_CYCLES + $urandom_range(4));
+    end
+    finish_case(400.0);
+    if (ul_checked < 1000)
+      fail($sformatf("only %0d uplink cycles checked", ul_checked));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // test=reset_all
+  // ---------------------------------------------------------------------------
+
+  task automatic restart_after_reset_all(bit whole);
+    bring_up(1'b0);
+    start_stream(0, 0);
+    if (whole)
+      finish_case(400.0);
+    else
+      wait_output(first_symbol_beats(), 200.0);
+  endtask
+
+  task automatic test_reset_all();
+    load_case("short");
+    power_up();
+    bring_up();
+    start_stream(0, 0);
+
+    // From a random point in traffic
+    wait_output(expected_count * (10 + $urandom_range(70)) / 100, 200.0);
+    note($sformatf("all resets after %0d output beats", out_index));
+    stop_stream();
+    reset_everything();
+    restart_after_reset_all(1'b0);
+
+    // In each ring cycle of a commit taken while symbols are in flight
+    for (int offset = 0; offset < 10; offset++) begin
+      ring_write(ADDR_CONTROL, 32'h3);
+      while (ring_tx.size() > 1)
+        ring_cycles(1);
+      ring_cycles(offset);
+      stop_stream();
+      reset_everything();
+      restart_after_reset_all(1'b0);
+    end
+
+    // In each clk_core cycle of a twiddle write. The word written is the one
+    // the table already holds, so whatever the reset cuts, nothing changes.
+    stop_stream();
+    reset_everything();
+    for (int offset = 0; offset < 36; offset++) begin
+      int entry = 2 * $urandom_range(255);
+      ring_write(ADDR_TW_INDEX, entry);
+      ring_write(ADDR_TW_DATA, twiddle_mem[entry]);
+      ring_write(ADDR_TW_DATA, twiddle_mem[entry + 1]);
+      while (ring_tx.size() > 1)
+        ring_cycles(1);
+      core_cycles(offset);
+      reset_everything();
+    end
+    restart_after_reset_all(1'b1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // test=ring
+  // ---------------------------------------------------------------------------
+
+  task automatic check_rw_register(logic [9:0] address);
+    logic [31:0] value;
+    value = $urandom();
+    ring_write(address, value);
+    expect_register(address, value & register_mask(address));
+    ring_write(address, ~value);
+    expect_register(address, ~value & register_mask(address));
+  endtask
+
+  task automatic test_ring();
+    logic [9:0]  unused [7] = '{10'h006, 10'h00F, 10'h050, 10'h0FF, 10'h100, 10'h2AA, 10'h3FF};
+    logic [9:0]  address;
+    logic [31:0] previous, readback, status;
+    load_case("short");
+    power_up();
+
+    // Identification, read-write and unused registers
+    expect_register(ADDR_ID, ID_VALUE);
+    ring_write(ADDR_ID, 32'h0);
+    expect_register(ADDR_ID, ID_VALUE);
+    expect_register(ADDR_CONTROL, 32'h0);
+    check_rw_register(ADDR_FLUSH);
+    check_rw_register(ADDR_TW_INDEX);
+    for (int slot = 0; slot < 8; slot++)
+      for (int offset = 0; offset < 8; offset++) begin
+        address = ADDR_SLOT + 8 * slot + offset;
+        if (offset < 5) begin
+          check_rw_register(address);
+        end else begin
+          ring_write(address, 32'hFFFF_FFFF);
+          expect_register(address, 32'h0);
+        end
+      end
+    foreach (unused[i]) begin
+      ring_write(unused[i], 32'hFFFF_FFFF);
+      expect_register(unused[i], 32'h0);
+    end
+
+    // TWIDDLE_DATA reads 0 and steps TWIDDLE_INDEX modulo 512
+    ring_write(ADDR_TW_INDEX, 32'd511);
+    ring_write(ADDR_TW_DATA, twiddle_mem[511]);
+    expect_register(ADDR_TW_INDEX, 32'd0);
+    expect_register(ADDR_TW_DATA, 32'h0);
+
+    // Frames for other nodes and frames already done pass untouched
+    address = ADDR_SLOT + 2;
+    ring_write(address, 32'h0000_0123);
+    void'(ring_frame(make_header(address, 1'b0, 1), 32'h0000_0456));
+    void'(ring_frame(make_header(address, 1'b0, 127), 32'h0000_0789));
+    void'(ring_frame(make_header(address, 1'b0, 0, 1'b1), 32'h0000_0ABC));
+    void'(ring_frame(make_header(ADDR_ID, 1'b1, 3), 32'hDEAD_BEEF));
+    void'(ring_frame(make_header(ADDR_ID, 1'b1, 0, 1'b1), 32'hCAFE_F00D));
+    expect_register(address, 32'h0000_0123);
+
+    // Data case with the table loaded at back-to-back frame rate
+    bring_up();
+    expect_register(ADDR_CONTROL, 32'h1, 32'h3);
+    start_stream(0, 0);
+    wait_output(expected_count / 5, 200.0);
+
+    // Twiddle writes while running are refused
+    ring_write(ADDR_TW_INDEX, 32'd0);
+    ring_write(ADDR_TW_DATA, ~twiddle_mem[0]);
+    ring_write(ADDR_TW_DATA, ~twiddle_mem[1]);
+    wait_status_bit(ST_TW_COLLISION, 1'b1);
+
+    // STATUS bits clear on 1 only
+    ring_write(ADDR_STATUS, 32'h0);
+    ring_cycles(12);
+    expect_register(ADDR_STATUS, 32'h1 << ST_TW_COLLISION, 32'h1 << ST_TW_COLLISION);
+    ring_write(ADDR_STATUS, 32'h1 << ST_TW_COLLISION);
+    wait_status_bit(ST_TW_COLLISION, 1'b0);
+
+    // Sync pulse outside reset
+    pulse_sync(1'b0, 1);
+    wait_status_bit(ST_SYNC_ERROR, 1'b1);
+    ring_write(ADDR_STATUS, 32'h1 << ST_SYNC_ERROR);
+    wait_status_bit(ST_SYNC_ERROR, 1'b0);
+
+    // Commit of the same set while symbols are in flight
+    send_config();
+    commit(1'b1);
+
+    // A descriptor write just behind a commit is either refused and flagged,
+    // or taken once the commit has finished
+    address = ADDR_SLOT + 8 * 7 + 3;
+    for (int gap = 0; gap < 3; gap++) begin
+      ring_read(address, previous);
+      ring_write(ADDR_CONTROL, 32'h3);
+      repeat (gap)
+        ring_write(ADDR_ID, 32'h0);
+      ring_write(address, ~previous);
+      ring_read(address, readback);
+      ring_cycles(10);
+      ring_read(ADDR_STATUS, status);
+      if (status[ST_WRITE_COMMIT] ? (readback !== previous) : (readback !== ~previous))
+        fail($sformatf("write behind a commit: STATUS %08h, register %08h before, %08h after",
+                       status, previous, readback));
+      note($sformatf("descriptor write %0d frames behind a commit: %s", gap,
+                     status[ST_WRITE_COMMIT] ? "refused" : "taken"));
+      ring_write(ADDR_STATUS, 32'h1 << ST_WRITE_COMMIT);
+      ring_write(address, previous);
+      commit(1'b1);
+    end
+
+    finish_case(400.0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run selection and watchdog
+  // ---------------------------------------------------------------------------
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    note($sformatf("test=%s seed=%0d clk_core %0.5f ns", test_name, seed, core_period_ns));
+
+    case (test_name)
+      "workload":   run_plain_case("workload", 0, 0, "ifft_msps");
+      "mixed":      run_plain_case("mixed", 0, 0, "mixed_msps");
+      "random":     run_plain_case($sformatf("random%0d", seed), 25, 30);
+      "fullscale":  run_plain_case("fullscale", 0, 0);
+      "errors":     run_plain_case("errors", 0, 0);
+      "reset_core": test_reset_core();
+      "reset_ring": test_reset_ring();
+      "reset_ul":   test_reset_ul();
+      "reset_all":  test_reset_all();
+      "ring":       test_ring();
+      default:      fail({"unknown test ", test_name});
+    endcase
+    finish_bench();
+  end
+
+  initial begin
+    #1ms;
+    fail("watchdog: no verdict after 1 ms of simulated time");
+    finish_bench();
+  end
+
+endmodule

@@ -1,0 +1,26 @@
+// -----------------------------------------------------------------------------
+// fakeram7_128x64.v   Behavioural model of the 128x64 SRAM macro
+// -----------------------------------------------------------------------------
+
+module fakeram7_128x64 (
+  output reg  [63:0] rd_out,
+  input  wire [6:0]  addr_in,
+  input  wire        we_in,
+  input  wire [63:0] wd_in,
+  input  wire        clk,
+  input  wire        ce_in
+);
+
+  reg [63:0] mem [0:127];
+
+  // A write returns the old word, as the macro reads before it writes.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule

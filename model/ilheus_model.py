@@ -206,7 +206,7 @@ def _pair_angles(size, pair):
     key = (size, pair)
     if key not in _ANGLE_CACHE:
         angles = [(p, multiplier_angle(p, pair, size)) for p in range(points(size))]
-        _ANGLE_CACHE[key] = [(p, m) for p, m in angles if m]
+        _ANGLE_CACHE[key] = [(p, m) for p, m in angles if m or pair == 6]
     return _ANGLE_CACHE[key]
 
 
@@ -223,8 +223,10 @@ def ifft_symbol(bins, size, scaling, width=16, table=None):
     for pair in range(1, 7):
         span = 4 ** (pair - 1)
 
-        # Angle 0 is skipped because tw(0) = (16384, 0) returns every sample
-        # unchanged, and zero samples are skipped for speed.
+        # Angle 0 of a constant table is (16384, 0) and returns every sample
+        # unchanged, so it is skipped. The RAM's entry 0 is whatever software
+        # loaded, so pair 6 multiplies at every position. Zero samples stay
+        # zero and are skipped for speed.
         if pair > 1:
             ram = table if pair == 6 else IDEAL_TABLE
             for p, m in _pair_angles(size, pair):

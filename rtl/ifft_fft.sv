@@ -35,8 +35,8 @@ module ifft_fft #(
   input  logic                    twiddle_collision_clear
 );
 
-  localparam int W  = IFFT_WIDTH;
-  localparam int SB = 2 * IFFT_WIDTH;
+  localparam int W           = IFFT_WIDTH;
+  localparam int SAMPLE_BITS = 2 * IFFT_WIDTH;
 
   // ---------------------------------------------------------------------------
   // Element lags
@@ -155,18 +155,18 @@ module ifft_fft #(
   // Every symbol starts on a multiple of 2,048 elements, so the stream is cut
   // into segments of 2,048. An entry holds {real, half, size, scaling[11:0]}
   // of one segment, and four entries cover the whole pipeline.
-  logic [SB-1:0]         feed_1_q;
-  logic [SB-1:0]         feed_2_q;
-  logic [12:0]           feed_count_q;
-  logic [14:0]           segment_q [4];
-  logic [3:0]            alive_q;
-  logic [`CMD_WIDTH-1:0] cmd_q [4];
-  logic                  pending_half_q;
-  logic [13:0]           symbol_entry_q;
-  logic [59:0]           segment_table;
-  logic [1:0]            feed_segment;
-  logic                  segment_start;
-  logic [14:0]           new_entry;
+  logic [SAMPLE_BITS-1:0] feed_1_q;
+  logic [SAMPLE_BITS-1:0] feed_2_q;
+  logic [12:0]            feed_count_q;
+  logic [14:0]            segment_q [4];
+  logic [3:0]             alive_q;
+  logic [`CMD_WIDTH-1:0]  cmd_q [4];
+  logic                   pending_half_q;
+  logic [13:0]            symbol_entry_q;
+  logic [59:0]            segment_table;
+  logic [1:0]             feed_segment;
+  logic                   segment_start;
+  logic [14:0]            new_entry;
 
   always_ff @(posedge clk_control) begin
     feed_1_q <= {feed_sample[16+W-1:16], feed_sample[W-1:0]};
@@ -267,14 +267,14 @@ module ifft_fft #(
   // Pair 1: stages 1 and 2
   // ---------------------------------------------------------------------------
 
-  logic [SB-1:0] s1_out;
-  logic [SB-1:0] s1_delay_in;
-  logic [SB-1:0] s1_delay_out;
-  logic          s1_saturated;
-  logic [SB-1:0] s2_out;
-  logic [SB-1:0] s2_delay_in;
-  logic [SB-1:0] s2_delay_out;
-  logic          s2_saturated;
+  logic [SAMPLE_BITS-1:0] s1_out;
+  logic [SAMPLE_BITS-1:0] s1_delay_in;
+  logic [SAMPLE_BITS-1:0] s1_delay_out;
+  logic                   s1_saturated;
+  logic [SAMPLE_BITS-1:0] s2_out;
+  logic [SAMPLE_BITS-1:0] s2_delay_in;
+  logic [SAMPLE_BITS-1:0] s2_delay_out;
+  logic                   s2_saturated;
 
   ifft_fft_stage #(.WIDTH(W), .STAGE(1), .LAG(LAG_IN)) u_stage1 (
     .clk           (clk_pair1),
@@ -287,7 +287,7 @@ module ifft_fft #(
     .saturated     (s1_saturated)
   );
 
-  ifft_fft_delay_flops #(.SAMPLE_BITS(SB), .DELAY(1)) u_delay1 (
+  ifft_fft_delay_flops #(.SAMPLE_BITS(SAMPLE_BITS), .DELAY(1)) u_delay1 (
     .clk       (clk_pair1),
     .delay_in  (s1_delay_in),
     .delay_out (s1_delay_out)
@@ -304,7 +304,7 @@ module ifft_fft #(
     .saturated     (s2_saturated)
   );
 
-  ifft_fft_delay_flops #(.SAMPLE_BITS(SB), .DELAY(2)) u_delay2 (
+  ifft_fft_delay_flops #(.SAMPLE_BITS(SAMPLE_BITS), .DELAY(2)) u_delay2 (
     .clk       (clk_pair1),
     .delay_in  (s2_delay_in),
     .delay_out (s2_delay_out)
@@ -314,19 +314,19 @@ module ifft_fft #(
   // Pair 2: W16 multiplier, stages 3 and 4
   // ---------------------------------------------------------------------------
 
-  logic [15:0]   w16_cos;
-  logic [15:0]   w16_sin;
-  logic          w16_real;
-  logic [SB-1:0] m2_out;
-  logic          m2_saturated;
-  logic [SB-1:0] s3_out;
-  logic [SB-1:0] s3_delay_in;
-  logic [SB-1:0] s3_delay_out;
-  logic          s3_saturated;
-  logic [SB-1:0] s4_out;
-  logic [SB-1:0] s4_delay_in;
-  logic [SB-1:0] s4_delay_out;
-  logic          s4_saturated;
+  logic [15:0]            w16_cos;
+  logic [15:0]            w16_sin;
+  logic                   w16_real;
+  logic [SAMPLE_BITS-1:0] m2_out;
+  logic                   m2_saturated;
+  logic [SAMPLE_BITS-1:0] s3_out;
+  logic [SAMPLE_BITS-1:0] s3_delay_in;
+  logic [SAMPLE_BITS-1:0] s3_delay_out;
+  logic                   s3_saturated;
+  logic [SAMPLE_BITS-1:0] s4_out;
+  logic [SAMPLE_BITS-1:0] s4_delay_in;
+  logic [SAMPLE_BITS-1:0] s4_delay_out;
+  logic                   s4_saturated;
 
   ifft_fft_twiddle #(.PAIR(2), .LAG(LAG_S2)) u_twiddle_w16 (
     .clk           (clk_pair2),
@@ -358,7 +358,7 @@ module ifft_fft #(
     .saturated     (s3_saturated)
   );
 
-  ifft_fft_delay_flops #(.SAMPLE_BITS(SB), .DELAY(4)) u_delay3 (
+  ifft_fft_delay_flops #(.SAMPLE_BITS(SAMPLE_BITS), .DELAY(4)) u_delay3 (
     .clk       (clk_pair2),
     .delay_in  (s3_delay_in),
     .delay_out (s3_delay_out)
@@ -375,7 +375,7 @@ module ifft_fft #(
     .saturated     (s4_saturated)
   );
 
-  ifft_fft_delay_flops #(.SAMPLE_BITS(SB), .DELAY(8)) u_delay4 (
+  ifft_fft_delay_flops #(.SAMPLE_BITS(SAMPLE_BITS), .DELAY(8)) u_delay4 (
     .clk       (clk_pair2),
     .delay_in  (s4_delay_in),
     .delay_out (s4_delay_out)
@@ -385,26 +385,26 @@ module ifft_fft #(
   // Pair 3: W64 multiplier, stages 5 and 6
   // ---------------------------------------------------------------------------
 
-  logic [15:0]   w64_cos;
-  logic [15:0]   w64_sin;
-  logic          w64_real;
-  logic [SB-1:0] m3_out;
-  logic          m3_saturated;
-  logic [SB-1:0] s5_out;
-  logic [SB-1:0] s5_delay_in;
-  logic [SB-1:0] s5_delay_out;
-  logic          s5_saturated;
-  logic [SB-1:0] s6_out;
-  logic [SB-1:0] s6_delay_in;
-  logic [SB-1:0] s6_delay_out;
-  logic          s6_saturated;
-  logic          d6_write_enable;
-  logic [4:0]    d6_write_address;
-  logic [31:0]   d6_write_word;
-  logic          d6_read_enable;
-  logic [4:0]    d6_read_address;
-  logic [31:0]   d6_read_word;
-  logic [13:0]   d6_read_unused;
+  logic [15:0]            w64_cos;
+  logic [15:0]            w64_sin;
+  logic                   w64_real;
+  logic [SAMPLE_BITS-1:0] m3_out;
+  logic                   m3_saturated;
+  logic [SAMPLE_BITS-1:0] s5_out;
+  logic [SAMPLE_BITS-1:0] s5_delay_in;
+  logic [SAMPLE_BITS-1:0] s5_delay_out;
+  logic                   s5_saturated;
+  logic [SAMPLE_BITS-1:0] s6_out;
+  logic [SAMPLE_BITS-1:0] s6_delay_in;
+  logic [SAMPLE_BITS-1:0] s6_delay_out;
+  logic                   s6_saturated;
+  logic                   d6_write_enable;
+  logic [4:0]             d6_write_address;
+  logic [31:0]            d6_write_word;
+  logic                   d6_read_enable;
+  logic [4:0]             d6_read_address;
+  logic [31:0]            d6_read_word;
+  logic [13:0]            d6_read_unused;
 
   ifft_fft_twiddle #(.PAIR(3), .LAG(LAG_S4)) u_twiddle_w64 (
     .clk           (clk_pair3),
@@ -436,7 +436,7 @@ module ifft_fft #(
     .saturated     (s5_saturated)
   );
 
-  ifft_fft_delay_flops #(.SAMPLE_BITS(SB), .DELAY(16)) u_delay5 (
+  ifft_fft_delay_flops #(.SAMPLE_BITS(SAMPLE_BITS), .DELAY(16)) u_delay5 (
     .clk       (clk_pair3),
     .delay_in  (s5_delay_in),
     .delay_out (s5_delay_out)
@@ -454,7 +454,7 @@ module ifft_fft #(
   );
 
   ifft_fft_delay_sram #(
-    .SAMPLE_BITS (SB),
+    .SAMPLE_BITS (SAMPLE_BITS),
     .DELAY       (32),
     .LANES       (1),
     .SINGLE_PORT (1'b0)
@@ -487,32 +487,32 @@ module ifft_fft #(
   // Pair 4: W256 multiplier, stages 7 and 8
   // ---------------------------------------------------------------------------
 
-  logic [15:0]   w256_cos;
-  logic [15:0]   w256_sin;
-  logic          w256_real;
-  logic [SB-1:0] m4_out;
-  logic          m4_saturated;
-  logic [SB-1:0] s7_out;
-  logic [SB-1:0] s7_delay_in;
-  logic [SB-1:0] s7_delay_out;
-  logic          s7_saturated;
-  logic [SB-1:0] s8_out;
-  logic [SB-1:0] s8_delay_in;
-  logic [SB-1:0] s8_delay_out;
-  logic          s8_saturated;
-  logic          d7_write_enable;
-  logic [5:0]    d7_write_address;
-  logic [31:0]   d7_write_word;
-  logic          d7_read_enable;
-  logic [5:0]    d7_read_address;
-  logic [31:0]   d7_read_word;
-  logic [31:0]   d7_read_unused;
-  logic          d8_write_enable;
-  logic [5:0]    d8_write_address;
-  logic [63:0]   d8_write_word;
-  logic          d8_read_enable;
-  logic [5:0]    d8_read_address;
-  logic [63:0]   d8_read_word;
+  logic [15:0]            w256_cos;
+  logic [15:0]            w256_sin;
+  logic                   w256_real;
+  logic [SAMPLE_BITS-1:0] m4_out;
+  logic                   m4_saturated;
+  logic [SAMPLE_BITS-1:0] s7_out;
+  logic [SAMPLE_BITS-1:0] s7_delay_in;
+  logic [SAMPLE_BITS-1:0] s7_delay_out;
+  logic                   s7_saturated;
+  logic [SAMPLE_BITS-1:0] s8_out;
+  logic [SAMPLE_BITS-1:0] s8_delay_in;
+  logic [SAMPLE_BITS-1:0] s8_delay_out;
+  logic                   s8_saturated;
+  logic                   d7_write_enable;
+  logic [5:0]             d7_write_address;
+  logic [31:0]            d7_write_word;
+  logic                   d7_read_enable;
+  logic [5:0]             d7_read_address;
+  logic [31:0]            d7_read_word;
+  logic [31:0]            d7_read_unused;
+  logic                   d8_write_enable;
+  logic [5:0]             d8_write_address;
+  logic [63:0]            d8_write_word;
+  logic                   d8_read_enable;
+  logic [5:0]             d8_read_address;
+  logic [63:0]            d8_read_word;
 
   ifft_fft_twiddle #(.PAIR(4), .LAG(LAG_S6)) u_twiddle_w256 (
     .clk           (clk_pair4),
@@ -545,7 +545,7 @@ module ifft_fft #(
   );
 
   ifft_fft_delay_sram #(
-    .SAMPLE_BITS (SB),
+    .SAMPLE_BITS (SAMPLE_BITS),
     .DELAY       (64),
     .LANES       (1),
     .SINGLE_PORT (1'b0)
@@ -586,7 +586,7 @@ module ifft_fft #(
   );
 
   ifft_fft_delay_sram #(
-    .SAMPLE_BITS (SB),
+    .SAMPLE_BITS (SAMPLE_BITS),
     .DELAY       (128),
     .LANES       (2),
     .SINGLE_PORT (1'b0)
@@ -619,31 +619,31 @@ module ifft_fft #(
   // Pair 5: W1024 multiplier, stages 9 and 10
   // ---------------------------------------------------------------------------
 
-  logic [15:0]   w1024_cos;
-  logic [15:0]   w1024_sin;
-  logic          w1024_real;
-  logic [SB-1:0] m5_out;
-  logic          m5_saturated;
-  logic [SB-1:0] s9_out;
-  logic [SB-1:0] s9_delay_in;
-  logic [SB-1:0] s9_delay_out;
-  logic          s9_saturated;
-  logic [SB-1:0] s10_out;
-  logic [SB-1:0] s10_delay_in;
-  logic [SB-1:0] s10_delay_out;
-  logic          s10_saturated;
-  logic          d9_write_enable;
-  logic [6:0]    d9_write_address;
-  logic [63:0]   d9_write_word;
-  logic          d9_read_enable;
-  logic [6:0]    d9_read_address;
-  logic [63:0]   d9_read_word;
-  logic          d10_write_enable;
-  logic [7:0]    d10_write_address;
-  logic [63:0]   d10_write_word;
-  logic          d10_read_enable;
-  logic [7:0]    d10_read_address;
-  logic [63:0]   d10_read_word;
+  logic [15:0]            w1024_cos;
+  logic [15:0]            w1024_sin;
+  logic                   w1024_real;
+  logic [SAMPLE_BITS-1:0] m5_out;
+  logic                   m5_saturated;
+  logic [SAMPLE_BITS-1:0] s9_out;
+  logic [SAMPLE_BITS-1:0] s9_delay_in;
+  logic [SAMPLE_BITS-1:0] s9_delay_out;
+  logic                   s9_saturated;
+  logic [SAMPLE_BITS-1:0] s10_out;
+  logic [SAMPLE_BITS-1:0] s10_delay_in;
+  logic [SAMPLE_BITS-1:0] s10_delay_out;
+  logic                   s10_saturated;
+  logic                   d9_write_enable;
+  logic [6:0]             d9_write_address;
+  logic [63:0]            d9_write_word;
+  logic                   d9_read_enable;
+  logic [6:0]             d9_read_address;
+  logic [63:0]            d9_read_word;
+  logic                   d10_write_enable;
+  logic [7:0]             d10_write_address;
+  logic [63:0]            d10_write_word;
+  logic                   d10_read_enable;
+  logic [7:0]             d10_read_address;
+  logic [63:0]            d10_read_word;
 
   ifft_fft_twiddle #(.PAIR(5), .LAG(LAG_S8)) u_twiddle_w1024 (
     .clk           (clk_pair5),
@@ -676,7 +676,7 @@ module ifft_fft #(
   );
 
   ifft_fft_delay_sram #(
-    .SAMPLE_BITS (SB),
+    .SAMPLE_BITS (SAMPLE_BITS),
     .DELAY       (256),
     .LANES       (2),
     .SINGLE_PORT (1'b1)
@@ -715,7 +715,7 @@ module ifft_fft #(
   );
 
   ifft_fft_delay_sram #(
-    .SAMPLE_BITS (SB),
+    .SAMPLE_BITS (SAMPLE_BITS),
     .DELAY       (512),
     .LANES       (2),
     .SINGLE_PORT (1'b1)
@@ -746,39 +746,39 @@ module ifft_fft #(
   // Pair 6: W4096 / W2048 multiplier, stages 11 and 12
   // ---------------------------------------------------------------------------
 
-  logic [15:0]   w4096_cos;
-  logic [15:0]   w4096_sin;
-  logic          w4096_real;
-  logic          tw_enable;
-  logic          tw_write_enable;
-  logic [7:0]    tw_address;
-  logic [63:0]   tw_write_word;
-  logic [63:0]   tw_read_word;
-  logic [SB-1:0] m6_out;
-  logic          m6_saturated;
-  logic [SB-1:0] s11_out;
-  logic [SB-1:0] s11_delay_in;
-  logic [SB-1:0] s11_delay_out;
-  logic          s11_saturated;
-  logic [SB-1:0] s12_out;
-  logic [SB-1:0] s12_delay_in;
-  logic [SB-1:0] s12_delay_out;
-  logic          s12_saturated;
-  logic          d11_write_enable;
-  logic [7:0]    d11_write_address;
-  logic [127:0]  d11_write_word;
-  logic          d11_read_enable;
-  logic [7:0]    d11_read_address;
-  logic [127:0]  d11_read_word;
-  logic          d12_write_enable;
-  logic [8:0]    d12_write_address;
-  logic [127:0]  d12_write_word;
-  logic          d12_read_enable;
-  logic [8:0]    d12_read_address;
-  logic [127:0]  d12_read_word;
-  logic [127:0]  d12a_read_word;
-  logic [127:0]  d12b_read_word;
-  logic          d12_read_bank_q;
+  logic [15:0]            w4096_cos;
+  logic [15:0]            w4096_sin;
+  logic                   w4096_real;
+  logic                   tw_enable;
+  logic                   tw_write_enable;
+  logic [7:0]             tw_address;
+  logic [63:0]            tw_write_word;
+  logic [63:0]            tw_read_word;
+  logic [SAMPLE_BITS-1:0] m6_out;
+  logic                   m6_saturated;
+  logic [SAMPLE_BITS-1:0] s11_out;
+  logic [SAMPLE_BITS-1:0] s11_delay_in;
+  logic [SAMPLE_BITS-1:0] s11_delay_out;
+  logic                   s11_saturated;
+  logic [SAMPLE_BITS-1:0] s12_out;
+  logic [SAMPLE_BITS-1:0] s12_delay_in;
+  logic [SAMPLE_BITS-1:0] s12_delay_out;
+  logic                   s12_saturated;
+  logic                   d11_write_enable;
+  logic [7:0]             d11_write_address;
+  logic [127:0]           d11_write_word;
+  logic                   d11_read_enable;
+  logic [7:0]             d11_read_address;
+  logic [127:0]           d11_read_word;
+  logic                   d12_write_enable;
+  logic [8:0]             d12_write_address;
+  logic [127:0]           d12_write_word;
+  logic                   d12_read_enable;
+  logic [8:0]             d12_read_address;
+  logic [127:0]           d12_read_word;
+  logic [127:0]           d12a_read_word;
+  logic [127:0]           d12b_read_word;
+  logic                   d12_read_bank_q;
 
   ifft_fft_twiddle_ram #(.LAG(LAG_S10)) u_twiddle_w4096 (
     .clk               (clk_core),
@@ -836,7 +836,7 @@ module ifft_fft #(
   );
 
   ifft_fft_delay_sram #(
-    .SAMPLE_BITS (SB),
+    .SAMPLE_BITS (SAMPLE_BITS),
     .DELAY       (1024),
     .LANES       (4),
     .SINGLE_PORT (1'b1)
@@ -875,7 +875,7 @@ module ifft_fft #(
   );
 
   ifft_fft_delay_sram #(
-    .SAMPLE_BITS (SB),
+    .SAMPLE_BITS (SAMPLE_BITS),
     .DELAY       (2048),
     .LANES       (4),
     .SINGLE_PORT (1'b1)

@@ -6,9 +6,9 @@ The architecture was reviewed before design work by reviewers who had only
 the requirements and the architecture. They worked concrete cases through it
 and reported the faults they could show. Findings DR-1 to DR-10 come from the
 first review and DR-11 to DR-15 from a second one. Both reviews worked by
-reading, and nothing was run. Every fix below is part of the Ilheus-IFFT
-specification and interface. The status of a row stays planned until the test
-or run that covers it has a result.
+reading. Every fix below is part of the Ilheus-IFFT specification and
+interface. The status of a row names the run that passed it, or stays planned
+until the run that covers it has a result.
 
 ==========
 1 Findings
@@ -39,7 +39,7 @@ The findings, their fixes and the tests that cover them are listed below.
        beat.
      - test=workload: ``FIGURE ifft_msps`` at least 918, and no filler while
        input is continuous
-     - planned
+     - passed (bench, commit 4110e13)
    * - DR-2
      - Only one 15 kHz carrier fitted in a copy, where the requirements allow
        one per stream. Two streams of three 100 MHz NR carriers and one
@@ -48,7 +48,7 @@ The findings, their fixes and the tests that cover them are listed below.
      - Any of the eight slots takes either size.
      - test=mixed, with one LTE carrier (DC bin) on each stream, bit-exact
        against the model
-     - planned
+     - passed (bench, commit 4110e13)
    * - DR-3
      - One lost input symbol stopped or shifted all later traffic. After a
        tuser mismatch the loader waited for a symbol that never came, or
@@ -59,7 +59,7 @@ The findings, their fixes and the tests that cover them are listed below.
        matches none is dropped.
      - test=errors: a lost symbol, the zero symbol in its place, the
        following symbols bit-exact and the status bit set
-     - planned
+     - passed (bench, commit 4110e13)
    * - DR-4
      - Twiddle writes were lost at the ring's frame rate. The four-phase
        handshake took about four ring cycles while frames could come every
@@ -69,9 +69,10 @@ The findings, their fixes and the tests that cover them are listed below.
        toggle request. clk_core acts within four cycles, and the word is
        held until the next pair, so frames at the full rate are safe without
        an acknowledge.
-     - test=ring: the full table at the back-to-back frame rate, then
-       bit-exact compares that use every entry
-     - planned
+     - test=ring and every data run: the full table at the back-to-back
+       frame rate, then bit-exact compares, whose 4,096-point symbols use
+       every entry
+     - passed (bench, commit 4110e13)
    * - DR-5
      - Growth inside a stage pair overflowed the delay-line words. With
        scaling only after each pair, stage 11 stored 17-bit and stage 12
@@ -82,7 +83,7 @@ The findings, their fixes and the tests that cover them are listed below.
        saturated to IFFT_WIDTH before it is stored or passed on.
      - test=fullscale: a single tone and an all-maximum symbol bit-exact,
        and a saturating case that checks ifft_saturation
-     - planned
+     - passed (bench, commit 4110e13)
    * - DR-6
      - A ring reset during a commit could tear the descriptors being copied,
        because the register file was reset while clk_div4 sampled it.
@@ -90,8 +91,10 @@ The findings, their fixes and the tests that cover them are listed below.
      - The descriptor fields and the twiddle holding register have no
        reset. Only frame and handshake state is reset.
      - test=reset_ring: a ring reset in each cycle of a commit, with the
-       shadows holding the old or the new set whole
-     - planned
+       shadows holding the old or the new set whole. The bench commits the
+       same descriptor set again, so the old and the new set are equal and a
+       tear between them could not be told apart at the output.
+     - passed (bench, commit 4110e13), tear not observable
    * - DR-7
      - With scan_en held at 1 in the flow's shift SDC, the timer passes no
        clock edge through the clock gates. The flow then repairs no hold on
@@ -103,7 +106,7 @@ The findings, their fixes and the tests that cover them are listed below.
        (shift).
      - Sign-off in shift mode, hold at FF, and the scan flush simulation
        through every chain (later)
-     - planned
+     - planned (first full pass)
    * - DR-8
      - The divider at the clk_core root is about 270 ps ahead of the leaf
        registers, and the architecture joined it to them (the reset state
@@ -118,7 +121,7 @@ The findings, their fixes and the tests that cover them are listed below.
      - The skew script over leaf registers, the crossings check for
        sync_error, and the scan script's list of unscanned flip-flops
        (later)
-     - planned
+     - planned (first full pass)
    * - DR-9
      - Supply straps on M5 over the macros contradicted power on M8 and M9
        only, and took M5 tracks from the uplink corridor.
@@ -128,19 +131,19 @@ The findings, their fixes and the tests that cover them are listed below.
        There is no strap on M3 to M7.
      - The floorplan check in CI (no supply wire on M3 to M7), and sign-off
        grid and ir
-     - planned
+     - planned (floorplan check)
    * - DR-10
      - A grid half holds one symbol, so after a 2,048-point symbol (512
        reads) the loader still needs 819 writes for a following 4,096-point
        symbol, and the IFFT waits 1,228 clk_core cycles. One 15 kHz carrier
        per stream costs about 3% of the time.
      - low
-     - No change. The worst mix needs 745.5 Msps against about 990 Msps
-       available, and the all-NR workload is not affected. The
-       specification, section 2.2, gives the expected rate.
-     - test=mixed: ``FIGURE mixed_msps``, recorded against the expected
-       value
-     - planned
+     - No change. The worst mix needs 745.5 Msps against 982.9 Msps
+       measured, and the all-NR workload is not affected. The
+       specification, section 2.2, gives the rates.
+     - test=mixed: ``FIGURE mixed_msps``, recorded against the count of
+       989.6 Msps
+     - passed (bench, commit 4110e13)
    * - DR-11
      - Twiddle multiplier and rotator outputs could overflow. At IFFT_WIDTH
        16 a stage 10 output of (30,000, 30,000) turned by 45 degrees gives
@@ -152,7 +155,7 @@ The findings, their fixes and the tests that cover them are listed below.
        the rotator's gain-corrected output to 16 bits. Both set a sticky
        flag (ifft_saturation, rotator_saturation).
      - test=fullscale: multiplier-output and rotator overflow
-     - planned
+     - passed (bench, commit 4110e13)
    * - DR-12
      - Nothing marked a header on the ring. A ring reset released between a
        header and its data word left the node reading data words as headers
@@ -164,7 +167,7 @@ The findings, their fixes and the tests that cover them are listed below.
        idle cycle returns every node to waiting for a header, and after
        reset a node ignores words until it has seen an idle cycle.
      - test=reset_ring: a reset between header and data
-     - planned
+     - passed (bench, commit 4110e13)
    * - DR-13
      - Twiddle words sent while the core was in reset were lost without an
        error. The clk_core request logic in reset missed the toggles, and
@@ -175,7 +178,7 @@ The findings, their fixes and the tests that cover them are listed below.
        are outside core reset and run on ungated clk_core, so words sent
        during core reset are written.
      - test=reset_core: a twiddle load during core reset
-     - planned
+     - passed (bench, commit 4110e13)
    * - DR-14
      - The clk_core leaf logic had no defined source for the phase of
        clk_div4. A counter started by the synchronized core reset is right
@@ -185,9 +188,9 @@ The findings, their fixes and the tests that cover them are listed below.
      - A toggle on clk_div4, sampled by clk_core leaf registers, sets one
        shared phase counter, and both advance signals stay low until it is
        set. The crossing is listed with the synchronous crossings.
-     - test=reset_core and test=reset_all: release at each phase of
-       clk_div4
-     - planned
+     - test=reset_core: release at each of the four phases of clk_div4,
+       and test=reset_all
+     - passed (bench, commit 4110e13)
    * - DR-15
      - Losing nine symbols made the loader drop hundreds of good packets.
        With eight 30 kHz carriers the next packet was nine commands ahead
@@ -200,10 +203,67 @@ The findings, their fixes and the tests that cover them are listed below.
        (up to 224). Beats of a dropped packet do not restart the flush
        timer.
      - test=errors: nine lost symbols
-     - planned
+     - passed (bench, commit 4110e13)
+
+=============
+2 Bench runs
+=============
+
+The testbench ran as ``signoff run signoff/ilheus_ifft.toml --only bench`` at
+commit 4110e13, and all 11 runs passed. Every data run compares each output
+beat bit-exactly against the model and checks STATUS at the end. The runs are
+listed below.
+
+.. table:: Bench runs at commit 4110e13
+
+   ================  ======  =============================================================
+   Run               Result  Figures and checks
+   ================  ======  =============================================================
+   test=workload     pass    ``FIGURE ifft_msps 987.2`` against the goal of 918,
+                             filler_started clear while the input is continuous
+   test=mixed        pass    ``FIGURE mixed_msps 982.9``
+   test=random       pass    seeds 1 and 2
+   test=fullscale    pass
+   test=errors       pass
+   test=reset_core   pass
+   test=reset_ring   pass
+   test=reset_ul     pass
+   test=reset_all    pass
+   test=ring         pass
+   ================  ======  =============================================================
+
+Coverage, mutants and gate-level simulation were not run.
 
 ===================
-2 Checked and sound
+3 Known limitations
+===================
+
+The weaknesses and gaps that remain after the bench run are listed below.
+
+.. list-table:: Known limitations
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Item
+     - Effect
+     - Handling
+   * - Ring reset while the twiddle request toggle tw_req is 1
+     - tw_req is cleared by ring reset, so clk_core sees one more request.
+       The held word is written again with the value it already has, or, if
+       run is set or a symbol is inside the IFFT, twiddle_collision is set
+       with no real collision.
+     - Software clears twiddle_collision after a ring reset before it
+       relies on it (Ilheus-IFFT interface, section 7).
+   * - Long CP in the middle of a subframe
+     - test=mixed ends before symbols 7 and 14. test=errors covers the
+       2,048-point symbol 7. test=random reaches the rule only at 4,096
+       points with symbols_per_half of 1 and 2, and its descriptor sets do
+       not add up to a subframe, which the Ilheus-IFFT specification,
+       section 5, leaves undefined. A 4,096-point symbol 14 is covered by no run.
+     - Stays listed until a run covers it.
+
+===================
+4 Checked and sound
 ===================
 
 The first review also worked the following through and found them sound:

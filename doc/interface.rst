@@ -128,15 +128,20 @@ s_axis_tready are both 1. The AXI4-Stream rules apply: once tvalid is 1, the
 sender holds tdata, tlast and tuser until the transfer. s_axis_tready is a
 register output. It is 0 while the clk_div4 domain is in reset, and it can be
 0 in other cycles, for example while the grid half that the loader needs is
-still being read.
+still being read. The loader takes beats into a two-beat input buffer, and
+s_axis_tready falls when that buffer is full. While the loader holds no
+command, it therefore takes at most two beats and then holds s_axis_tready
+low.
 
 2.3 Packet matching
 -------------------
 
 The loader holds the next eight commands in issue order, the head and seven
-after it. Commands of a muted slot (active count 0) expect no packet. They
-leave at once as all-zero symbols, and the comparisons below skip them. For
-the other commands, the received count R of a symbol is 4 × (beats accepted in
+after it. Commands of a muted slot (active count 0) expect no packet. A muted
+command that reaches the head is handed over as an all-zero symbol without
+setting symbol_lost. The comparisons below skip muted commands, but they still
+count among the eight, and in resync they do not count as removals. For the
+other commands, the received count R of a symbol is 4 × (beats accepted in
 its packet), capped at the active count A. The cases are given below.
 
 .. list-table:: Packet matching
@@ -171,8 +176,8 @@ its packet), capped at the active count A. The cases are given below.
      - long_symbol
 
 A zero symbol is a full symbol of zeros. It keeps its command's slot, symbol
-index, CP length and place in the output order. The beats of a dropped packet
-do not restart the flush timer.
+index, CP length and place in the output order. Which beats restart the flush
+timer is given in the Ilheus-IFFT specification, section 8.
 
 ================
 3 Output stream
@@ -200,9 +205,11 @@ their commands were issued, zero symbols included. Fillers never appear.
 
 A beat is transferred at a clk_div2 rising edge at which m_axis_tvalid and
 m_axis_tready are both 1. While tvalid is 1 and tready is 0, tdata, tlast and
-tuser hold. m_axis_tvalid is 0 while the clk_div2 domain is in reset. No beat
-is lost under any pattern of m_axis_tready. Long backpressure fills the output
-buffer and stops the IFFT, and then lowers s_axis_tready, without deadlock.
+tuser hold. m_axis_tvalid is 0 while the clk_div2 domain is in reset, and the
+beats that can still leave after core_rst_n falls are given in the
+Ilheus-IFFT specification, section 7.1. No beat is lost under any pattern of
+m_axis_tready. Long backpressure fills the output buffer and stops the IFFT,
+and then lowers s_axis_tready, without deadlock.
 
 ===============
 4 Register ring
@@ -212,10 +219,10 @@ buffer and stops the IFFT, and then lowers s_axis_tready, without deadlock.
 --------------------
 
 A ring word is a valid bit and 32 data bits. The node forwards every word from
-ring_in to ring_out one clk_ring cycle after it arrives, changed only as
-section 4.2 says. A frame is a header word, a data word in the next cycle and
-then at least one idle cycle (valid 0) before the next header, so a node can
-receive a frame every three cycles.
+ring_in to ring_out exactly one clk_ring cycle after it arrives, changed only
+as section 4.2 says. A frame is a header word, a data word in the next cycle
+and then at least one idle cycle (valid 0) before the next header, so a node
+can receive a frame every three cycles.
 
 The header fields are given below.
 
@@ -252,9 +259,15 @@ by no node.
 
 While ring reset is asserted, ring_out_valid is 0, so words that arrive are
 not forwarded. After reset (and at power-up) the node forwards words unchanged
-without decoding them until it has seen one idle cycle. An idle cycle always
-returns the decoder to waiting for a header, so a header that is followed by
-an idle cycle instead of a data word is abandoned.
+without decoding them until it has seen one idle cycle. An idle cycle seen
+while the node is still in reset counts. An idle cycle always returns the
+decoder to waiting for a header, so a header that is followed by an idle cycle
+instead of a data word is abandoned.
+
+The ring master must keep the ring idle from the fall of ring_rst_n until 3
+clk_ring cycles after it rises. A node in reset drops words, and a node that
+is waiting for its idle cycle passes a frame on without decrementing its hop
+count, so a frame addressed beyond that node would be taken one node too far.
 
 ============
 5 Registers
@@ -263,8 +276,9 @@ an idle cycle instead of a data word is abandoned.
 5.1 Map
 -------
 
-Addresses are word addresses. Addresses not listed read 0 and ignore writes.
-The registers are listed below, with c the slot number (0 to 7).
+Addresses are word addresses. Addresses and register bits that are not listed
+read 0, and writes to them are ignored. The registers are listed below, with c
+the slot number (0 to 7).
 
 .. table:: Register map
 
@@ -301,7 +315,7 @@ The fields of CONTROL are given below.
    Bit    Field   Access  Meaning
    =====  ======  ======  ======================================================================
    0      run     RW      1 lets the scheduler issue commands. Reset 0.
-   1      commit  W1S     writing 1 starts a commit, and the bit reads 1 while a commit is pending
+   1      commit  W1S     writing 1 starts a commit, and the bit reads 1 while a commit is pending (section 6)
    =====  ======  ======  ======================================================================
 
 The fields of SLOT_CONFIG and SLOT_CP are given below. N is the slot's
@@ -316,17 +330,21 @@ size in points.
    SLOT_CONFIG  1      stream            antenna stream, informative only
    SLOT_CONFIG  2      size              0: 2,048 points at 15 kHz, 1: 4,096 points at 30 kHz
    SLOT_CONFIG  3      lte_dc            1 keeps the DC bin at zero (LTE)
-   SLOT_CONFIG  12:8   symbols_per_half  symbols per half-subframe, normally 7 at size 0 and 14 at size 1, 1 to 16 accepted
+   SLOT_CONFIG  12:8   symbols_per_half  symbols per half-subframe, 1 to 16, normally 7 at size 0 and 14 at size 1
    SLOT_CONFIG  27:16  active_count      active elements A, a multiple of 4, 0 to N − 4
-   SLOT_CP      9:0    cp_normal         normal CP length, a multiple of 4, at most N / 2
-   SLOT_CP      25:16  cp_long           long CP length for the first symbol of each half-subframe
+   SLOT_CP      9:0    cp_normal         normal CP length, a multiple of 4, 0 to 1,020
+   SLOT_CP      25:16  cp_long           long CP length for the first symbol of each half-subframe, a multiple of 4, 0 to 1,020
    ===========  =====  ================  =================================================================
+
+Software must keep every enabled slot within these ranges and within the rule
+of the Ilheus-IFFT specification, section 5, that the symbol durations of a
+slot add up to one subframe. Any other value gives undefined behaviour.
 
 5.3 Status
 ----------
 
 Each STATUS bit is sticky in the domain that sets it and reaches clk_ring
-through ifft_sync_bit. The bits are given below.
+through ifft_sync_bit. The bits are given below, and bits 31:10 read 0.
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -376,21 +394,21 @@ through ifft_sync_bit. The bits are given below.
      - clk_ring, ring
    * - 9
      - filler_started
-     - A filler symbol starts (section 8 of the specification). It stays
-       clear while the input stream delivers symbols in time.
+     - A filler symbol starts (Ilheus-IFFT specification, section 8). It
+       stays clear while the input stream delivers symbols in time.
      - clk_div4, core
 
 A write of 1 to a bit drives that bit's clear level high for four clk_ring
 cycles. The level crosses to the source domain through ifft_sync_bit and holds
 the sticky bit clear there. A set and a clear that meet in one source cycle
-are resolved in favor of the clear, and the clear level lasts several source
-cycles, so an event that occurs while it is high is not kept.
-The clear level has fallen in every source domain 8 clk_ring cycles after the
-data word of the clearing write, and an event after that is kept. A read
-frame whose header arrives 8 or more clk_ring cycles after that data word
-returns the cleared value, unless a later event has set the bit again. A bit
-that is set appears in STATUS after the two-flop synchronizer, within three
-clk_ring cycles.
+are resolved in favor of the clear, so an event that occurs while the clear
+level is high in the source domain is not kept. Bit 8 is held in clk_ring and
+is cleared by the write itself. The clear level has fallen in every source
+domain 8 clk_ring cycles after the data word of the clearing write, and an
+event after that is kept. A read frame whose header arrives 8 or more clk_ring
+cycles after that data word returns the cleared value, unless a later event
+has set the bit again. A bit that is set appears in STATUS after the two-flop
+synchronizer, within three clk_ring cycles.
 
 ==========
 6 Commit
@@ -402,12 +420,17 @@ four-phase handshake, which crosses into clk_div4 through ifft_sync_bit. When
 the scheduler sees the request it copies every descriptor register in one
 clk_div4 cycle and raises the acknowledge, which crosses back the same way.
 The ring node drops the request when it sees the acknowledge, and the
-scheduler drops the acknowledge when it sees the request low.
+scheduler drops the acknowledge when it sees the request low. The commit stays
+pending, and CONTROL.commit reads 1, until the synchronized acknowledge has
+fallen in clk_ring. A write of CONTROL.commit = 1 while a commit is pending is
+ignored.
 
 A commit is taken between commands. Commands already issued keep their
 parameters, and only commands issued after the copy use the new ones. A
 commit taken while run is 0 also restarts the schedule (Ilheus-IFFT
-specification, section 5).
+specification, section 5). The shadows have no reset and keep their contents
+over a core reset, and after power-up they are undefined until the first
+commit, so software commits after power-up before it sets run.
 
 While a commit is pending, a write to a descriptor register is discarded and
 sets write_during_commit. A reset of either side returns its half of the
@@ -425,9 +448,11 @@ The other twiddle tables are constant.
 
 To load the table, software writes TWIDDLE_INDEX = 0 and then writes
 TWIDDLE_DATA 512 times, for e = 0 to 511 in order, with C_e in bits [15:0]
-and S_e in bits [31:16]. Each TWIDDLE_DATA write stores the entry at
-TWIDDLE_INDEX and then increments TWIDDLE_INDEX modulo 512. The write of an
-odd entry e sends the 64-bit word {entry e, entry e − 1} to RAM word e >> 1.
+and S_e in bits [31:16]. Each TWIDDLE_DATA write increments TWIDDLE_INDEX
+modulo 512. A write at an even index stores the entry in a holding register. A
+write at an odd index e sends the 64-bit word {entry e, holding register} to
+RAM word e >> 1, so it pairs with the last even entry written, whichever index
+that was.
 
 The ring node holds the word and its 8-bit address in registers without reset
 and toggles a request, which clk_core synchronizes and acts on within four
@@ -440,6 +465,13 @@ IFFT holds no symbol other than fillers. Otherwise it is discarded and
 twiddle_collision is set, and TWIDDLE_INDEX still increments. The write path
 is outside the core reset and runs on ungated clk_core, so words sent during a
 core reset are written.
+
+The request toggle is cleared by ring reset. A ring reset while it is 1 makes
+clk_core see one more request, which rewrites the held word with the value it
+already holds, or sets twiddle_collision if run is still set in clk_core or a
+symbol is inside the IFFT (Ilheus-IFFT specification, section 7.2). After a
+ring reset, software must therefore clear twiddle_collision before it relies
+on that bit.
 
 ==============
 8 Sync input
@@ -460,10 +492,10 @@ clk_div4 rising edge. If it is not, sync_error is set and the phase is not
 moved, because a phase step would shorten a divided cycle.
 
 Integration must pulse sync_in at least once during every core reset, at
-least 8 clk_core cycles before core_rst_n rises. The divided clocks then rise
-at clk_core edges E0 + 4 + 4k (clk_div4) and E0 + 4 + 2k (clk_div2), and the
-neighbors, or a testbench, drive s_axis_* and sample m_axis_* on clocks with
-those edges.
+least 4 clk_core cycles after core_rst_n falls and at least 8 clk_core cycles
+before it rises. The divided clocks then rise at clk_core edges E0 + 4 + 4k
+(clk_div4) and E0 + 4 + 2k (clk_div2), and the neighbors, or a testbench,
+drive s_axis_* and sample m_axis_* on clocks with those edges.
 
 ==========================
 9 Uplink pass-through
@@ -501,22 +533,28 @@ lockup latch is needed.
 The root cluster of the divider (Ilheus-IFFT specification, section 6.2) is
 not on any chain. scan_out is tied low until the chains are stitched.
 
-======================
-11 Start-up sequence
-======================
+=========================
+11 Start-up and stopping
+=========================
 
 A normal start-up runs as follows:
 
 #. Hold core_rst_n and ring_rst_n low with clk_core and clk_ring running, for
    at least the minimum lengths of the Ilheus-IFFT specification, section 7.3,
    and pulse sync_in during the core reset as section 8 says.
-#. Release ring_rst_n, and leave one idle cycle on the ring before the first
-   frame.
+#. Release ring_rst_n, and keep the ring idle until 3 clk_ring cycles after
+   the release (section 4.3).
 #. Load the twiddle table (section 7), before or after core_rst_n is
    released, with run at 0.
-#. Write the descriptor registers, write CONTROL.commit = 1 and wait until
-   CONTROL.commit reads 0.
+#. Write FLUSH_TIMEOUT and the slot registers, write CONTROL.commit = 1 and
+   wait until CONTROL.commit reads 0.
 #. Write CONTROL.run = 1, and send packets in the order of the commands.
+
+Clearing run stops the scheduler from issuing new commands. Commands already
+in the loader's lookahead stay there and are matched against later packets,
+and symbols already handed over continue to the output. Setting run again
+restarts the schedule at symbol 0 while the held commands are still in the
+lookahead, so a clean restart needs a core reset.
 
 ===========================
 12 Contention and ordering
@@ -545,6 +583,8 @@ address or resource, or states that their order is free.
        twiddle_collision (section 7).
    * - Descriptor register write while a commit is pending
      - The write is discarded and sets write_during_commit.
+   * - Commit write while a commit is pending
+     - The write is ignored (section 6).
    * - Commit and symbols in flight
      - Commands already issued keep their parameters.
    * - One CONTROL write that sets both run and commit
@@ -557,18 +597,21 @@ address or resource, or states that their order is free.
      - Frames are serial, so they act in ring order. A read returns the
        value written by any earlier frame.
    * - Set and clear of one STATUS bit
-     - The set wins in the cycle where they meet. An event while the clear
-       level is high may be lost, so that outcome is free (section 5.3).
+     - The clear wins in the cycle where they meet, and an event while the
+       clear level is high in the source domain is not kept (section 5.3).
    * - TWIDDLE_INDEX and TWIDDLE_DATA writes
      - They act in frame order.
    * - Core reset during ring traffic
-     - The ring keeps working. STATUS bits 0 to 7 read 0 once the reset has
-       cleared them, twiddle words are written, and a commit stays pending
-       until the core is released.
+     - The ring keeps working. STATUS bits 0 to 7 and 9 read 0 once the
+       reset has cleared them, twiddle words are written, and a commit stays
+       pending until the core is released.
    * - Ring reset during core traffic
      - run falls to 0 and no new command is issued once it has crossed.
        Symbols already issued continue. A commit in progress leaves the
        shadows holding either the old or the new set whole.
+   * - Ring reset while the twiddle request toggle is 1
+     - clk_core sees one more request. The held word is written again, or
+       twiddle_collision is set (section 7).
    * - Uplink reset, and the other resets during uplink traffic
      - The uplink and the other domains do not affect one another.
    * - s_axis beat transferred after core_rst_n falls but before the

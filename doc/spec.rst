@@ -93,8 +93,8 @@ half-subframe, DC flag set). It needs 6 × 28,000 × 4,096 + 2 × 14,000 × 2,04
 of a subframe is followed by an NR symbol, so a subframe of 745,472 input
 samples costs 28 gaps of 1,228 cycles (34,384 cycles, 3.2% of the subframe).
 
-The expected figures for the mixed case, with s_axis_tvalid and m_axis_tready
-held high, are given in the following table.
+The figures for the mixed case, with s_axis_tvalid and m_axis_tready held
+high, are given in the following table.
 
 .. table:: Rates in the mixed case
 
@@ -105,14 +105,23 @@ held high, are given in the following table.
    IFFT side alone, gaps included               1,015.7 Msps
    Output-side ceiling                          991.7 Msps
    Floor, if no gap were hidden                 950.7 Msps
-   Expected steady-state IFFT input rate        about 990 Msps
+   Count under the rules of section 8           989.6 Msps
+   Measured, test=mixed                         982.9 Msps
    ===========================================  ============
 
 The output side is the slower one, so the output buffer is nearly full when a
-gap begins and the output stream keeps running through most of the gap. A count of the
-schedule period by period under the rules of section 8 gives 989.6 Msps. The
-test=mixed run prints this rate as ``FIGURE mixed_msps N``. It is recorded and
-is not a goal, and a short run that includes the start-up will read lower.
+gap begins and the output stream keeps running through most of the gap. The
+count of 989.6 Msps follows the schedule period by period under the rules of
+section 8.
+
+The output side also idles after a 2,048-point symbol that is followed by a
+4,096-point one. The CP reader starts a symbol only once its last word is in
+the output buffer, so after the short symbol has been read out it waits while
+the rest of the 4,096-point symbol is written. The count above leaves this
+wait out. The test=mixed run of ``signoff run signoff/ilheus_ifft.toml --only
+bench`` at commit 4110e13 printed ``FIGURE mixed_msps 982.9``. The figure is
+recorded and is not a goal, and a short run that includes the start-up will
+read lower. This is finding DR-10 of the Ilheus-IFFT design review.
 
 ====================
 3 Units and pipeline
@@ -141,10 +150,26 @@ cell estimates at IFFT_WIDTH = 16.
    =================  ===================  =============  ==================  =========================================================  ======
 
 SRAMs, clock gates, clock multiplexers and synchronizers are used only through
-the wrappers ifft_sram_1p (256x128, 256x64, 128x64), ifft_sram_2p (64x64,
-32x46), ifft_clock_gate (an ICG whose test enable is scan_en), ifft_clock_mux
-and ifft_sync_bit (two flip-flops, meta_q and sync_q). Every flip-flop has a
-synchronous reset or none.
+the wrappers listed below. Every flip-flop has a synchronous reset or none.
+
+.. table:: Wrappers
+
+   ===============  ==================  ========================================================================================
+   Wrapper          Shapes              Ports and contents
+   ===============  ==================  ========================================================================================
+   ifft_sram_1p     256x128, 256x64,    parameters DEPTH and WIDTH, ports clk, enable, write_enable, address, write_data,
+                    128x64              read_data
+   ifft_sram_2p     64x64, 32x46        write_clk, write_enable, write_address, write_data, read_clk, read_enable,
+                                        read_address, read_data (every mask bit set)
+   ifft_clock_gate                      clk, enable, test_enable (scan_en), gated_clk, one ICG cell u_cell
+   ifft_clock_mux                       clk_a (sel = 0), clk_b (sel = 1), sel, clk_out, driven by the cell u_cell
+   ifft_sync_bit                        clk, rst, d, q, two flip-flops meta_q and sync_q
+   ===============  ==================  ========================================================================================
+
+Each SRAM wrapper places its macro at ``<wrapper>.g_macro.u_macro`` (for
+example u_grid.u_sram_g0.g_macro.u_macro), whichever shape it is given. Clock
+gates are ifft_clock_gate instances named u_cg_*, and some of them sit inside
+generate blocks (for example u_loader.g_pending[3].u_cg_entry).
 
 The IFFT's internal word width IFFT_WIDTH (W below) is the only parameter of
 ilheus_ifft. Its legal range is 14 to 16 and its default is 16. It moves the
@@ -162,6 +187,22 @@ the twiddle RAM. A 2,048-point symbol uses stages 1 to 11 with W2048 from the
 same RAM, and stage 12 acts as a 2,048-sample delay. Both sizes therefore have
 the same latency and can follow one another with no gap. Each multiplier is
 pipelined over three stages.
+
+The latencies of the two pipelines are given below in advancing cycles, which
+are clk_core cycles with ifft_advance high for the IFFT and with out_advance
+high for the rotator (section 8). The IFFT figure is the sum of two input
+registers, the stage delays with one register each (4,095 + 12) and the five
+multipliers of three cycles each. The unit simulation of ifft_fft measured
+the same value for both sizes.
+
+.. table:: Pipeline latencies
+
+   ========  =====================================================  ================
+   Unit      From and to                                            Advancing cycles
+   ========  =====================================================  ================
+   IFFT      input position 0 to output position 0                  4,124
+   Rotator   CP reader sample to rotated sample                     22
+   ========  =====================================================  ================
 
 ============
 4 Arithmetic
@@ -375,8 +416,18 @@ command for slot c does the following:
 #. When every enabled slot has its wrap flag set, all wrap flags are cleared.
 
 No command is issued while run is 0. The per-slot state (sym, next_start,
-wrap) returns to zero when run changes from 0 to 1 and when a commit is taken
-while run is 0.
+wrap and the sample count behind pos below) has no reset. It returns to zero
+when the synchronized run rises and when a commit is taken while run is 0.
+The descriptor shadows have no reset either and keep their contents over a
+core reset. Core reset clears the synchronized run, so after a core reset
+with CONTROL.run = 1 the scheduler restarts at symbol 0 of every slot with the
+shadows it holds.
+
+For every enabled slot the durations of its 2·symbols_per_half symbols must
+add up to one subframe, 122,880 units. Both design-case carriers meet this
+(28 symbols of 4,096 points with 26 normal and 2 long CPs, and 14 symbols of
+2,048 points). A descriptor set outside this rule, or outside the field ranges
+of the Ilheus-IFFT interface, section 5.2, gives undefined behaviour.
 
 The precompensation phase of a symbol with index l in its subframe is computed
 from the slot's phase_increment f (per carrier sample, unsigned 32 bits)::
@@ -391,9 +442,9 @@ section 5.4).
 A command carries slot, symbol index, size, active count, lte_dc, CP length,
 scaling, ramp_step and precomp, and the loader adds the received count and the
 zero flag. A commit changes only commands issued after the copy. A slot with
-active count 0 is muted: its commands expect no packet and leave as all-zero
-symbols. Filler commands (section 8) are 2,048 points with scaling 0 and never
-reach the output.
+active count 0 is muted. Its commands expect no packet and leave as all-zero
+symbols (Ilheus-IFFT interface, section 2.3). Filler commands (section 8) are
+2,048 points with scaling 0 and never reach the output.
 
 ==================
 6 Clocks and modes
@@ -431,13 +482,19 @@ ifft_clock_mux (u_clock_reset.u_div2_mux and u_clock_reset.u_div4_mux) that
 selects clk_core when scan_mode is 1, and the generated clock is defined on
 the output pin Y of the multiplexer's cell u_cell.
 
-The divider flip-flops, the sync_in sampler (sync_sample_q and its edge
-register), the cluster's own two-flop sampler of core_rst_n
-(cluster_rst_meta_q, cluster_rst_q) and the sticky sync_error_q form a closed
-cluster at the clk_core root. The cluster is clocked about 270 ps ahead of the
-leaf registers. No data path joins a cluster flip-flop to a leaf register,
-except that sync_error reaches clk_ring through ifft_sync_bit and its clear
-returns the same way. The cluster is left off the scan chains, because the
+The flip-flops listed below form a closed cluster at the clk_core root:
+
+* the divider, div2_q and div4_q,
+* the sync_in sampler sync_sample_q and its edge register sync_sample_d_q,
+* the cluster's own two-flop sampler of core_rst_n, cluster_rst_meta_q and
+  cluster_rst_q,
+* the sticky sync_error_q and the two flip-flops of its clear synchronizer,
+  u_sync_error_clear_sync.
+
+The cluster is clocked about 270 ps ahead of the leaf registers. No data path
+joins a cluster flip-flop to a leaf register, except that sync_error reaches
+clk_ring through ifft_sync_bit and its clear returns through
+u_sync_error_clear_sync. The cluster is left off the scan chains, because the
 divider is bypassed in shift and a chain hop from the root to a leaf would
 need about 270 ps of hold repair. The skew figures of section 11 count leaf
 registers only.
@@ -502,6 +559,7 @@ stable until the receiver has taken it.
    commit acknowledge  clk_div4            clk_ring            four-phase handshake
    twiddle request     clk_ring            clk_core            toggle, with 72 held data bits
    status bits 1 to 7  clk_core, clk_div4  clk_ring            sticky levels
+   status bit 9        clk_div4            clk_ring            sticky level
    sync_error          root cluster        clk_ring            sticky level
    status clears       clk_ring            source domains      4-cycle level
    reset ports         asynchronous        each domain         two-flop synchronizer
@@ -535,15 +593,21 @@ There are three reset ports, all active low and asynchronous:
 Each port enters a two-flop synchronizer in its own domain (core_rst on
 clk_core, ring_rst on clk_ring, ul_rst on clk_ul), and core_rst is retimed by
 two more flip-flops into clk_div4 (div4_rst) and clk_div2 (div2_rst). The root
-cluster has its own two-flop sampler of core_rst_n. A synchronized reset
-follows the port at the second edge of its clock after the port changes, or
-the third if the first stage goes metastable. Every reset clears state
-synchronously, so each clock must run while its reset is asserted.
+cluster has its own two-flop sampler of core_rst_n. Each synchronizer asserts
+its output at the second edge of its clock after the port falls and releases
+it at the second edge after the port rises, or one edge later if the first
+stage goes metastable. div4_rst and div2_rst follow core_rst in the same way.
+Every reset clears state synchronously, so each clock must run while its reset
+is asserted.
 
 While a domain is in reset, no port behind it accepts or offers a transfer:
-s_axis_tready, m_axis_tvalid, ring_out_valid and ul_out_valid are low. A beat
-that was transferred between the fall of a reset port and the moment the reset
-takes effect in that domain is discarded with the rest of the domain's state.
+s_axis_tready, m_axis_tvalid, ring_out_valid and ul_out_valid are low. An
+s_axis beat that was transferred between the fall of core_rst_n and the moment
+div4_rst takes effect is discarded with the loader's state. On the output,
+core_rst stops the pairing of new beats, and the beats already in the skid
+buffer and the m_axis register can still transfer until div2_rst asserts. From
+then m_axis_tvalid is low, so a symbol in progress ends at the receiver
+without its tlast beat.
 
 7.2 Reset of one domain
 -----------------------
@@ -558,22 +622,26 @@ The effect of each reset asserted alone is given in the table below.
      - Cleared
      - Kept
    * - core_rst_n
-     - Scheduler state and command queues, loader state (a packet in
-       progress is abandoned), grid half states, every symbol in the feeder,
-       IFFT, output buffer, rotator and serializer (none of them leaves the
-       block), saved ramp phases (to 0), phase_locked, status bits 0 to 7,
-       and the clk_div4 half of the commit handshake.
-     - The divider counter, whose phase only a sync pulse moves, the twiddle
-       RAM and its write path (twiddle writes are taken during core reset),
-       every clk_ring register including run and a pending commit (taken
-       after release), and the uplink pipeline.
+     - The scheduler's command in progress and its synchronized run, the
+       loader's lookahead, beat buffer and state (a packet in progress is
+       abandoned), grid half states, every symbol in the feeder, IFFT,
+       output buffer, rotator and serializer (none of them leaves the block
+       whole), saved ramp phases (to 0), phase_locked, status bits 0 to 7
+       and 9, and the clk_div4 half of the commit handshake.
+     - The descriptor shadows and the per-slot scheduler state (restarted as
+       section 5 says), the divider counter, whose phase only a sync pulse
+       moves, the twiddle RAM and its write path (twiddle writes are taken
+       during core reset), every clk_ring register including run and a
+       pending commit (taken after release), and the uplink pipeline.
    * - ring_rst_n
-     - The frame decoder, CONTROL.run (to 0), the pending commit and the ring
-       half of its handshake, TWIDDLE_INDEX (to 0), write_during_commit and
-       the status clear pulses.
+     - The frame decoder, CONTROL.run (to 0), the commit request, the twiddle
+       request toggle tw_req, TWIDDLE_INDEX (to 0), write_during_commit, the
+       status clear levels and the clk_ring side of the status
+       synchronizers.
      - Descriptor registers, FLUSH_TIMEOUT, the twiddle holding registers,
-       every clk_core and clk_div4 state and symbol in flight, status bits 0
-       to 7, and the uplink pipeline.
+       the synchronizer of the commit acknowledge, every clk_core and
+       clk_div4 state and symbol in flight, status bits 0 to 7 and 9 in
+       their source domains, and the uplink pipeline.
    * - ul_rst_n
      - The valid bit of both uplink stages.
      - The uplink data registers and every other domain.
@@ -587,7 +655,14 @@ by fillers (section 8).
 
 Because the descriptor registers and the twiddle holding registers have no
 reset, a ring reset in any cycle of a commit leaves the shadows holding either
-the old or the new set whole.
+the old or the new set whole. The commit stays pending until the synchronized
+acknowledge has fallen, because that synchronizer is not reset.
+
+A ring reset that clears tw_req while it is 1 is a toggle, so clk_core sees
+one more twiddle request. The held word is written again with the value it
+already has, or, if run is still set in clk_core or a symbol is inside the
+IFFT, it is refused and sets twiddle_collision. The Ilheus-IFFT interface,
+section 7, gives the rule for software.
 
 7.3 Minimum lengths
 -------------------
@@ -623,9 +698,9 @@ core_rst_n falls.
    * - clk_div2 path, the same steps at half the period
      - 2 + 2 + 2
      - 9
-   * - cluster sampler asserted, a one-cycle sync pulse, and the 8 cycles
-       by which the pulse must precede release
-     - 3 + 1 + 8
+   * - sync pulse, at least 4 cycles after the fall and at least 8 before
+       the release (Ilheus-IFFT interface, section 8)
+     - 4 + 8
      - 12
 
 The longest path is 15 clk_core cycles. The specified minimum is 32 clk_core
@@ -662,14 +737,19 @@ period P + 1 only when all of the following hold during period P:
 * The output buffer can take the four samples that leave the IFFT in period
   P + 1 (out_space).
 
+out_space is also low while four symbols wait in the output buffer's symbol
+queue, which holds a symbol from its first IFFT output sample until the CP
+reader has finished its main pass.
+
 The pipeline waits for a late symbol rather than filling the gap. A filler, a
 2,048-point symbol of zeros, starts only at a symbol boundary, only when no
 real word is ready and a non-filler symbol is still inside the feeder or the
-IFFT, and only when either run is 0 or no s_axis beat has been accepted
-for FLUSH_TIMEOUT clk_div4 cycles. The beats of a dropped packet do not
-restart this timer. The timer lets the last symbol of a downlink burst leave
-on time. Filler samples are never written to the output buffer, and fillers
-change the timing of the output but never its samples.
+IFFT, and only when either run is 0 or the loader has taken no beat into a
+symbol for FLUSH_TIMEOUT clk_div4 cycles. The beats of a long symbol restart
+this timer, and the beats of a dropped packet do not. The timer lets the last
+symbol of a downlink burst leave on time. Each filler start sets the status
+bit filler_started. Filler samples are never written to the output buffer,
+and fillers change the timing of the output but never its samples.
 
 The CP reader and the rotator stall together under out_advance, which is a
 clk_core flip-flop that changes only at clk_div2 boundaries. When it is high
@@ -681,15 +761,16 @@ loader, and finally lowers s_axis_tready, with no loss and no deadlock.
 
 In the workload run (eight NR carriers, s_axis_tvalid and m_axis_tready held
 high) the IFFT input rate must be at least 918 Msps over at least eight
-symbols after the first output, and no filler may start while input is
-continuous. Its ceiling is 991.7 Msps (section 2.1).
+symbols after the first output, and filler_started must stay clear while
+input is continuous. Its ceiling is 991.7 Msps (section 2.1).
 
 ==========
 9 Memories
 ==========
 
-The 22 macros are mapped onto the kit's views as shown below. The macro
-instance inside every wrapper is named u_macro.
+The 22 macros are mapped onto the kit's views as shown below. The instance
+column names the wrapper, and the macro sits at g_macro.u_macro inside it
+(section 3).
 
 .. table:: Memory map
 
@@ -709,10 +790,11 @@ instance inside every wrapper is named u_macro.
    ======================  =====  ==================  ===========================  =================  ====================================
 
 Stages 1 to 5 (31 samples) are flip-flops. At W = 16 the upper 32 bits of the
-stage 7 word are tied low, and the upper 14 bits of the stage 6 word. fakeram7_128x64 and the two
-register files need models of the project's own. Every fakeram view is typical
-only, so its timing carries a 10% derate and every figure that rests on it is
-an estimate.
+stage 7 word are tied low, and the upper 14 bits of the stage 6 word. The
+kit's views of fakeram7_128x64 and of the two register files need the
+project's own simulation models, which are kept in tb/macros. Every fakeram
+view is typical only, so its timing carries a 10% derate and every figure
+that rests on it is an estimate.
 
 =========================
 10 Floorplan and clocking

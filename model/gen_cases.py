@@ -254,9 +254,9 @@ CASES = {
 # Case files
 # ------------------------------------------------------------------------------
 
-def write_hex(path, title, lines):
+def write_hex(path, title, lines, width):
     with open(path, "w") as handle:
-        handle.write(f"// {title}, written by {GENERATOR}\n")
+        handle.write(f"// {title}, written by {GENERATOR} --width {width}\n")
         for line in lines:
             handle.write(line + "\n")
 
@@ -279,19 +279,19 @@ def write_case(name, folder, width, table):
     folder.mkdir(parents=True, exist_ok=True)
     writes = config_writes(descriptors)
     write_hex(folder / "config.hex", f"{name}: ring writes",
-              [f"{address:04X}{data:08X}" for address, data in writes])
+              [f"{address:04X}{data:08X}" for address, data in writes], width)
     write_hex(folder / "twiddle.hex", f"{name}: twiddle table",
-              [f"{s & 0xFFFF:04X}{c & 0xFFFF:04X}" for c, s in table])
+              [f"{s & 0xFFFF:04X}{c & 0xFFFF:04X}" for c, s in table], width)
     write_hex(folder / "input.hex", f"{name}: s_axis beats",
-              [f"{tlast:01X}{tuser:02X}{tdata:032X}" for tdata, tlast, tuser in beats])
+              [f"{tlast:01X}{tuser:02X}{tdata:032X}" for tdata, tlast, tuser in beats], width)
     write_hex(folder / "expected.hex", f"{name}: m_axis beats",
-              [f"{tlast:01X}{tuser:02X}{tdata:016X}" for tdata, tlast, tuser in result.beats])
+              [f"{tlast:01X}{tuser:02X}{tdata:016X}" for tdata, tlast, tuser in result.beats], width)
     write_hex(folder / "symbols.hex", f"{name}: expected symbols",
-              [f"{points:04X}{cp_len:04X}" for points, cp_len in result.symbols])
+              [f"{points:04X}{cp_len:04X}" for points, cp_len in result.symbols], width)
     counts = [len(writes), len(beats), len(result.beats), len(result.symbols)]
     write_hex(folder / "counts.hex", f"{name}: config writes, input beats, expected beats, "
-              "expected symbols", [f"{count:08X}" for count in counts])
-    write_hex(folder / "status.hex", f"{name}: STATUS bits", [f"{result.status:08X}"])
+              "expected symbols", [f"{count:08X}" for count in counts], width)
+    write_hex(folder / "status.hex", f"{name}: STATUS bits", [f"{result.status:08X}"], width)
     return counts, result.status
 
 
@@ -303,8 +303,8 @@ def main():
                         help="cases to write (default: all)")
     parser.add_argument("--out", type=Path, default=root / "tests" / "cases",
                         help="output folder (default: tests/cases)")
-    parser.add_argument("--width", type=int, default=16, choices=[14, 15, 16],
-                        help="IFFT_WIDTH of the design under test (default: 16); "
+    parser.add_argument("--width", type=int, default=14, choices=[14, 15, 16],
+                        help="IFFT_WIDTH of the design under test (default: 14); "
                              "the expected files depend on it")
     args = parser.parse_args()
     unknown = [name for name in args.cases if name not in CASES]

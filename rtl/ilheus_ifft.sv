@@ -5,7 +5,7 @@
 `include "ifft_defs.svh"
 
 module ilheus_ifft #(
-  parameter int IFFT_WIDTH = 16
+  parameter int IFFT_WIDTH = 14
 ) (
   input  logic         clk_core,
   input  logic         clk_ring,

@@ -22,6 +22,7 @@ module ilheus_ifft_tb;
   localparam int MAX_ERRORS   = 10;
 
   localparam int CORE_RESET_CYCLES = 32;
+  localparam int SCAN_RESET_CYCLES = 6;
   localparam int RING_RESET_CYCLES = 4;
   localparam int UL_RESET_CYCLES   = 4;
 
@@ -37,9 +38,19 @@ module ilheus_ifft_tb;
 
   localparam int ST_SYNC_ERROR    = 0;
   localparam int ST_TW_COLLISION  = 1;
+  localparam int ST_IFFT_SAT      = 2;
+  localparam int ST_ROTATOR_SAT   = 3;
+  localparam int ST_SYMBOL_LOST   = 4;
+  localparam int ST_DROPPED       = 5;
+  localparam int ST_SHORT         = 6;
+  localparam int ST_LONG          = 7;
   localparam int ST_WRITE_COMMIT  = 8;
   localparam int ST_FILLER        = 9;
   localparam logic [31:0] STATUS_ALL = 32'h0000_03FF;
+
+  // Ring cycles from the data word of a STATUS write to the header of a read
+  // that must return the cleared value
+  localparam int STATUS_CLEAR_CYCLES = 8;
 
   // ---------------------------------------------------------------------------
   // Device under test
@@ -301,6 +312,7 @@ module ilheus_ifft_tb;
   bit     in_hold      = 1'b0;
   int     in_gap_pct   = 0;
   int     in_taken     = 0;
+  int     in_limit     = MAX_INPUT;
   bit     in_ready_seen = 1'b0;
 
   function automatic void present_beat(int index);
@@ -322,7 +334,7 @@ module ilheus_ifft_tb;
       fail("s_axis_tready high during core reset");
     if (in_hold) begin
       // keep the current beat on the bus
-    end else if (in_run && in_taken < input_count) begin
+    end else if (in_run && in_taken < input_count && in_taken < in_limit) begin
       if (!(s_axis_tvalid && !taken)) begin
         if (in_gap_pct == 0 || $urandom_range(99) >= in_gap_pct)
           present_beat(in_taken);
@@ -343,6 +355,7 @@ module ilheus_ifft_tb;
   bit          out_discard    = 1'b0;
   int          out_stall_pct  = 0;
   int          out_index      = 0;
+  int          out_transfers  = 0;
   int          out_symbol     = 0;
   bit          out_valid_seen = 1'b0;
   bit          out_ready_given = 1'b1;
@@ -372,8 +385,10 @@ module ilheus_ifft_tb;
   endfunction
 
   function automatic void output_step();
-    if (out_valid_seen && out_ready_given)
+    if (out_valid_seen && out_ready_given) begin
+      out_transfers++;
       receive_beat(out_beat_seen);
+    end
     else if (out_valid_seen && !core_quiet && core_rst_n
              && (m_axis_tvalid !== 1'b1 || {m_axis_tlast, m_axis_tuser, m_axis_tdata} !== out_beat_seen))
       fail($sformatf("m_axis beat %0d changed while m_axis_tready was low", out_index));
@@ -817,6 +832,20 @@ module ilheus_ifft_tb;
     ring_drain();
   endtask
 
+  // Write 1 to the given bits and read STATUS back as soon as the clear must
+  // show. The idle words place the read header exactly STATUS_CLEAR_CYCLES
+  // after the data word.
+  task automatic clear_status_bits(logic [9:0] bits);
+    logic [31:0] status;
+    ring_write(ADDR_STATUS, {22'd0, bits});
+    repeat (STATUS_CLEAR_CYCLES - 2)
+      ring_tx.push_back('{1'b0, 32'h0, 1'b0});
+    ring_read(ADDR_STATUS, status);
+    if ((status[9:0] & bits) !== '0)
+      fail($sformatf("%s STATUS bits %03h written with 1, STATUS reads %08h %0d clk_ring cycles later",
+                     case_name, bits, status, STATUS_CLEAR_CYCLES));
+  endtask
+
   task automatic wait_status_bit(int bit_index, bit want, int polls = 20);
     logic [31:0] status;
     do begin
@@ -827,8 +856,8 @@ module ilheus_ifft_tb;
       fail($sformatf("STATUS bit %0d did not read %b (STATUS %08h)", bit_index, want, status));
   endtask
 
-  task automatic check_status(logic [9:0] required = '0, logic [9:0] ignored = '0);
-    logic [31:0] status;
+  task automatic check_status(output logic [31:0] status, input logic [9:0] required = '0,
+                              input logic [9:0] ignored = '0);
     logic [9:0]  want;
     logic [9:0]  mask;
     ring_cycles(8);
@@ -850,6 +879,7 @@ module ilheus_ifft_tb;
     in_gap_pct    = gap_pct;
     out_stall_pct = stall_pct;
     in_taken      = 0;
+    in_limit      = MAX_INPUT;
     in_hold       = 1'b0;
     out_index     = 0;
     out_symbol    = 0;
@@ -888,14 +918,18 @@ module ilheus_ifft_tb;
     end
   endtask
 
-  // Every expected beat, no beat after them, then STATUS
+  // Every expected beat, no beat after them, then STATUS, whose set bits are
+  // cleared and must read 0
   task automatic finish_case(real limit_us, logic [9:0] required = '0, logic [9:0] ignored = '0);
+    logic [31:0] status;
     wait_output(expected_count, limit_us);
     if (in_taken != input_count)
       fail($sformatf("%s: %0d of %0d input beats taken at the end", case_name, in_taken, input_count));
     core_cycles(400);
-    check_status(required, ignored | (10'd1 << ST_FILLER));
+    check_status(status, required, ignored | (10'd1 << ST_FILLER));
     stop_stream();
+    if (status[9:0] != '0)
+      clear_status_bits(status[9:0]);
   endtask
 
   task automatic print_rate(string figure);
@@ -927,12 +961,220 @@ module ilheus_ifft_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Command order
+  // ---------------------------------------------------------------------------
+
+  // Commands in the scheduler's order, from the case's descriptors. The bench
+  // uses it to name the commands that follow the last symbol of a case.
+  logic [31:0] slot_config  [8];
+  logic [31:0] slot_cp      [8];
+  int          order_start  [8];
+  int          order_symbol [8];
+  bit          order_wrap   [8];
+  int          order_beats;
+
+  function automatic void order_restart();
+    logic [9:0] address;
+    for (int c = 0; c < 8; c++) begin
+      slot_config[c]  = '0;
+      slot_cp[c]      = '0;
+      order_start[c]  = 0;
+      order_symbol[c] = 0;
+      order_wrap[c]   = 1'b0;
+    end
+    for (int i = 0; i < config_count; i++) begin
+      address = config_mem[i][41:32];
+      if (address >= ADDR_SLOT && address < ADDR_SLOT + 64) begin
+        if (address[2:0] == 3'd0)
+          slot_config[(address - ADDR_SLOT) / 8] = config_mem[i][31:0];
+        else if (address[2:0] == 3'd1)
+          slot_cp[(address - ADDR_SLOT) / 8] = config_mem[i][31:0];
+      end
+    end
+  endfunction
+
+  // Returns the next command's tuser and leaves its output length in
+  // order_beats
+  function automatic logic [7:0] order_next();
+    int  slot = -1;
+    int  half, cp_len, points;
+    bit  all_wrapped = 1'b1;
+    logic [7:0] tuser;
+    for (int c = 0; c < 8; c++)
+      if (slot_config[c][0] && (slot < 0 || {order_wrap[c], 17'(order_start[c])}
+                                             < {order_wrap[slot], 17'(order_start[slot])}))
+        slot = c;
+    if (slot < 0)
+      return 8'hFF;
+    half   = slot_config[slot][12:8];
+    cp_len = (order_symbol[slot] % half == 0) ? slot_cp[slot][25:16] : slot_cp[slot][9:0];
+    points = slot_config[slot][2] ? 4096 : 2048;
+    tuser  = {3'(slot), 5'(order_symbol[slot])};
+    order_beats = (points + cp_len) / 2;
+
+    order_start[slot] = (order_start[slot] + (slot_config[slot][2] ? 1 : 4) * (points + cp_len)) % (1 << 17);
+    order_symbol[slot]++;
+    if (order_symbol[slot] == 2 * half) begin
+      order_symbol[slot] = 0;
+      order_start[slot]  = 0;
+      order_wrap[slot]   = 1'b1;
+    end
+    for (int c = 0; c < 8; c++)
+      if (slot_config[c][0] && !order_wrap[c])
+        all_wrapped = 1'b0;
+    if (all_wrapped)
+      for (int c = 0; c < 8; c++)
+        order_wrap[c] = 1'b0;
+    return tuser;
+  endfunction
+
+  // Steps the order over the case's symbols, each checked against the
+  // expected tuser
+  task automatic order_after_case();
+    logic [7:0] tuser;
+    order_restart();
+    for (int s = 0; s < symbol_count; s++) begin
+      tuser = order_next();
+      if (tuser !== expected_mem[symbol_first[s]][71:64]) begin
+        fail($sformatf("%s: command order gives tuser %02h for symbol %0d, the case %02h",
+                       case_name, tuser, s, expected_mem[symbol_first[s]][71:64]));
+        finish_bench();
+      end
+    end
+  endtask
+
+  // Appends one packet of zero elements to the case input
+  function automatic void append_packet(logic [7:0] tuser, int beats);
+    for (int j = 0; j < beats; j++)
+      input_mem[input_count++] = {3'd0, 1'(j == beats - 1), tuser, 128'd0};
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // test=fullscale
+  // ---------------------------------------------------------------------------
+
+  // The first three symbols set both saturation bits, and the fourth sets
+  // both again. The input stops after three packets until the bits have been
+  // cleared.
+  task automatic test_fullscale();
+    logic [9:0] saturation = (10'd1 << ST_IFFT_SAT) | (10'd1 << ST_ROTATOR_SAT);
+    int limit   = 0;
+    int packets = 0;
+    load_case("fullscale");
+    power_up();
+    bring_up();
+    while (packets < 3)
+      if (input_mem[limit++][136])
+        packets++;
+    start_stream(0, 0);
+    in_limit = limit;
+
+    wait_output(symbol_first[3], 200.0);
+    core_cycles(400);
+    expect_register(ADDR_STATUS, saturation, saturation);
+    clear_status_bits(saturation);
+    in_limit = MAX_INPUT;
+    finish_case(400.0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // test=random
+  // ---------------------------------------------------------------------------
+
+  // m_axis_tready is held low for long enough that the IFFT fills the output
+  // buffer (about 5,000 clk_core cycles) and the loader then fills the free
+  // grid half (about 5,500 with the input gaps). No beat may be taken in the
+  // last window.
+  task automatic hold_output(int cycles, int window);
+    int taken;
+    int first_taken = in_taken;
+    out_stall_pct = 100;
+    core_cycles(cycles - window);
+    taken = in_taken;
+    core_cycles(window);
+    if (in_taken != taken || in_taken >= input_count)
+      fail($sformatf("%s: input beats %0d to %0d of %0d taken in the last %0d cycles of an output hold",
+                     case_name, taken, in_taken, input_count, window));
+    if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b1)
+      fail($sformatf("%s: s_axis_tready %b, m_axis_tvalid %b with the output held", case_name,
+                     s_axis_tready, m_axis_tvalid));
+    note($sformatf("m_axis_tready low for %0d clk_core cycles from input beat %0d, input stopped at beat %0d, output at beat %0d",
+                   cycles, first_taken, in_taken, out_index));
+  endtask
+
+  // Seed 2 holds the output from its first beat, so that every buffer fills
+  // from nearly empty. Seed 1 holds it in steady traffic.
+  task automatic test_random();
+    load_case($sformatf("random%0d", seed));
+    power_up();
+    bring_up();
+    start_stream(25, 30);
+    wait_output(seed == 2 ? 1 : expected_count / 5, 200.0);
+    hold_output(20480, 4096);
+    out_stall_pct = 30;
+    finish_case(400.0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // test=errors
+  // ---------------------------------------------------------------------------
+
+  // After the case, with its STATUS bits cleared, three more packets set them
+  // again: the command after the head with one beat (symbol_lost and
+  // short_symbol), the next with one beat too many (long_symbol), and one for
+  // a disabled slot (packet_dropped). Their output is not compared.
+  task automatic test_errors();
+    logic [9:0] loader_bits = (10'd1 << ST_SYMBOL_LOST) | (10'd1 << ST_DROPPED)
+                            | (10'd1 << ST_SHORT) | (10'd1 << ST_LONG) | (10'd1 << ST_FILLER);
+    logic [7:0] short_tuser, long_tuser;
+    int         beats_left, beats_before, disabled;
+    realtime    limit;
+    run_plain_case("errors", 0, 0);
+
+    order_after_case();
+    void'(order_next());
+    beats_left  = order_beats;
+    short_tuser = order_next();
+    beats_left += order_beats;
+    long_tuser  = order_next();
+    beats_left += order_beats;
+    disabled = 7;
+    while (slot_config[disabled][0])
+      disabled--;
+    append_packet(short_tuser, 1);
+    append_packet(long_tuser, slot_config[long_tuser[7:5]][27:18] + 1);
+    append_packet({3'(disabled), 5'd0}, 1);
+    beats_before = out_transfers;
+    beats_left  += beats_before;
+    in_run = 1'b1;
+
+    // More polls, because the filler waits for the flush timer
+    for (int b = 0; b < 10; b++)
+      if (loader_bits[b])
+        wait_status_bit(b, 1'b1, 400);
+    if (in_taken != input_count)
+      fail($sformatf("errors: %0d of %0d input beats taken after the case", in_taken, input_count));
+
+    // Fillers stop once the last of these symbols has left
+    limit = $realtime + 100us;
+    while (out_transfers < beats_left && $realtime < limit)
+      core_cycles(64);
+    if (out_transfers != beats_left)
+      fail($sformatf("errors: %0d m_axis beats after the case, expected %0d", out_transfers - beats_before,
+                     beats_left - beats_before));
+    core_cycles(400);
+    clear_status_bits(loader_bits);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // test=reset_core
   // ---------------------------------------------------------------------------
 
   // Registers set again while the core is held in reset. run is cleared and
   // the commit left pending, it is taken once the core is released.
   task automatic set_up_in_core_reset(bit with_twiddle);
+    logic [9:0]  address = config_mem[0][41:32];
+    logic [31:0] value   = config_mem[0][31:0];
     expect_register(ADDR_ID, ID_VALUE);
     ring_write(ADDR_CONTROL, 32'h0);
     if (with_twiddle)
@@ -941,6 +1183,14 @@ module ilheus_ifft_tb;
     clear_status();
     ring_write(ADDR_CONTROL, 32'h2);
     expect_register(ADDR_CONTROL, 32'h2);
+
+    // The commit stays pending, so descriptor writes are refused
+    for (int round = 0; round < 2; round++) begin
+      ring_write(address, ~value);
+      wait_status_bit(ST_WRITE_COMMIT, 1'b1);
+      expect_register(address, value, register_mask(address));
+      clear_status_bits(10'd1 << ST_WRITE_COMMIT);
+    end
     core_hold = 1'b0;
   endtask
 
@@ -951,6 +1201,38 @@ module ilheus_ifft_tb;
     wait_commit_done();
     ring_write(ADDR_CONTROL, 32'h1);
     ring_drain();
+  endtask
+
+  // With scan_mode = 1 the clk_div2 and clk_div4 domains run on clk_core, so
+  // a core reset reaches their port registers within SCAN_RESET_CYCLES: three
+  // for core_rst, one for each retiming stage and one for the clear. With the
+  // dividers in use it takes up to 15.
+  //
+  // scan_mode rises just after a clk_div4 edge, while clk_core and both
+  // divided clocks are high, and falls while clk_core is high, so that the
+  // clock multiplexers add no rising edge.
+  task automatic enter_scan_mode();
+    int waited = 0;
+    out_stall_pct = 100;
+    do begin
+      wait_div4_edge();
+      waited++;
+    end while (m_axis_tvalid !== 1'b1 && waited < 4096);
+    if (m_axis_tvalid !== 1'b1)
+      fail("no m_axis beat waiting before the scan_mode reset");
+    scan_mode = 1'b1;
+  endtask
+
+  task automatic check_scan_mode_reset();
+    longint fall_edge;
+    wait (core_rst_n === 1'b0);
+    fall_edge = core_edge;
+    while (core_edge < fall_edge + SCAN_RESET_CYCLES)
+      core_cycles(1);
+    if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0)
+      fail($sformatf("scan_mode = 1: s_axis_tready %b, m_axis_tvalid %b %0d clk_core cycles into a core reset",
+                     s_axis_tready, m_axis_tvalid, SCAN_RESET_CYCLES));
+    scan_mode = 1'b0;
   endtask
 
   task automatic test_reset_core();
@@ -973,15 +1255,19 @@ module ilheus_ifft_tb;
     // the divided clocks by a different amount
     for (int phase = 1; phase < 4; phase++) begin
       wait_output(expected_count * (30 + $urandom_range(50)) / 100, 200.0);
-      note($sformatf("core reset after %0d output beats", out_index));
+      note($sformatf("core reset after %0d output beats, scan_mode = %0d", out_index, phase == 1));
       in_hold   = 1'b1;
       core_hold = 1'b1;
+      if (phase == 1)
+        enter_scan_mode();
       fork
         core_reset(CORE_RESET_CYCLES, phase, phase);
         begin
           core_cycles(20);
           set_up_in_core_reset(1'b0);
         end
+        if (phase == 1)
+          check_scan_mode_reset();
       join
       note($sformatf("core reset released %0d edges after a clk_div4 edge", phase));
       resume_after_core_reset();
@@ -1191,6 +1477,12 @@ module ilheus_ifft_tb;
     load_case("short");
     power_up();
 
+    // A STATUS bit is set by its first event after reset, with no clear
+    // written before it
+    pulse_sync(1'b0, 2);
+    wait_status_bit(ST_SYNC_ERROR, 1'b1);
+    clear_status_bits(10'd1 << ST_SYNC_ERROR);
+
     // Identification, read-write and unused registers
     expect_register(ADDR_ID, ID_VALUE);
     ring_write(ADDR_ID, 32'h0);
@@ -1235,24 +1527,30 @@ module ilheus_ifft_tb;
     start_stream(0, 0);
     wait_output(expected_count / 5, 200.0);
 
-    // Twiddle writes while running are refused
-    ring_write(ADDR_TW_INDEX, 32'd0);
-    ring_write(ADDR_TW_DATA, ~twiddle_mem[0]);
-    ring_write(ADDR_TW_DATA, ~twiddle_mem[1]);
-    wait_status_bit(ST_TW_COLLISION, 1'b1);
+    // Twiddle writes while running are refused, and each refusal sets
+    // twiddle_collision again after a clear
+    for (int round = 0; round < 2; round++) begin
+      int entry = round ? 510 : 0;
+      ring_write(ADDR_TW_INDEX, entry);
+      ring_write(ADDR_TW_DATA, ~twiddle_mem[entry]);
+      ring_write(ADDR_TW_DATA, ~twiddle_mem[entry + 1]);
+      wait_status_bit(ST_TW_COLLISION, 1'b1);
+      expect_register(ADDR_TW_INDEX, (entry + 2) % 512);
+      if (round == 0) begin
+        // STATUS bits clear on 1 only
+        ring_write(ADDR_STATUS, 32'h0);
+        ring_cycles(12);
+        expect_register(ADDR_STATUS, 32'h1 << ST_TW_COLLISION, 32'h1 << ST_TW_COLLISION);
+      end
+      clear_status_bits(10'd1 << ST_TW_COLLISION);
+    end
 
-    // STATUS bits clear on 1 only
-    ring_write(ADDR_STATUS, 32'h0);
-    ring_cycles(12);
-    expect_register(ADDR_STATUS, 32'h1 << ST_TW_COLLISION, 32'h1 << ST_TW_COLLISION);
-    ring_write(ADDR_STATUS, 32'h1 << ST_TW_COLLISION);
-    wait_status_bit(ST_TW_COLLISION, 1'b0);
-
-    // Sync pulse outside reset
-    pulse_sync(1'b0, 1);
-    wait_status_bit(ST_SYNC_ERROR, 1'b1);
-    ring_write(ADDR_STATUS, 32'h1 << ST_SYNC_ERROR);
-    wait_status_bit(ST_SYNC_ERROR, 1'b0);
+    // Sync pulses outside reset, at two wrong phases
+    for (int round = 0; round < 2; round++) begin
+      pulse_sync(1'b0, round ? 3 : 1);
+      wait_status_bit(ST_SYNC_ERROR, 1'b1);
+      clear_status_bits(10'd1 << ST_SYNC_ERROR);
+    end
 
     // Commit of the same set while symbols are in flight
     send_config();
@@ -1296,9 +1594,9 @@ module ilheus_ifft_tb;
     case (test_name)
       "workload":   run_plain_case("workload", 0, 0, "ifft_msps");
       "mixed":      run_plain_case("mixed", 0, 0, "mixed_msps");
-      "random":     run_plain_case($sformatf("random%0d", seed), 25, 30);
-      "fullscale":  run_plain_case("fullscale", 0, 0);
-      "errors":     run_plain_case("errors", 0, 0);
+      "random":     test_random();
+      "fullscale":  test_fullscale();
+      "errors":     test_errors();
       "reset_core": test_reset_core();
       "reset_ring": test_reset_ring();
       "reset_ul":   test_reset_ul();

@@ -85,11 +85,31 @@ module ifft_fft_delay_sram #(
   logic [WORD_BITS-1:0] gather_q;
   logic [WORD_BITS-1:0] write_word_q;
   logic [WORD_BITS-1:0] gather_next;
+  logic [LANES-1:0]     lane_select_q;
+  logic                 last_lane_q;
+
+  // The lane select is a one-hot copy of the count's lane bits, one flop per
+  // lane, because the decoded count drove all 128 gather flops and the write
+  // word directly and set the worst clk_core path at placement.
+  if (LANES == 1) begin : g_one_select
+    assign lane_select_q = 1'b1;
+    assign last_lane_q   = 1'b1;
+  end else begin : g_rotating_select
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        lane_select_q <= LANES'(1);
+        last_lane_q   <= 1'b0;
+      end else begin
+        lane_select_q <= {lane_select_q[LANES-2:0], lane_select_q[LANES-1]};
+        last_lane_q   <= lane_select_q[LANES-2];
+      end
+    end
+  end
 
   always_comb begin
     gather_next = gather_q;
     for (int index = 0; index < LANES; index++) begin
-      if (lane == LANE_BITS'(index)) begin
+      if (lane_select_q[index]) begin
         gather_next[32*index +: 32] = 32'(delay_in);
       end
     end
@@ -97,7 +117,7 @@ module ifft_fft_delay_sram #(
 
   always_ff @(posedge clk) begin
     gather_q <= gather_next;
-    if (last_lane) begin
+    if (last_lane_q) begin
       write_word_q <= gather_next;
     end
   end

@@ -1,0 +1,170 @@
+# ------------------------------------------------------------------------------
+# Makefile   Ilheus-IFFT flow through placement and its checks
+# ------------------------------------------------------------------------------
+
+DESIGN        := ilheus_ifft
+THREADS       ?= 4
+IFFT_WIDTH    ?= 14
+SYNTH_PERIOD  ?= 941
+PLACE_DENSITY ?= 0.60
+
+FLOW_HOME     ?= /opt/orfs/flow
+YOSYS         ?= yosys
+OPENROAD      ?= openroad
+PYTHON_EXE    ?= python3
+
+BUILD   := build/$(DESIGN)
+REPORTS := $(BUILD)/reports
+LOGS    := $(BUILD)/logs
+
+export FLOW_HOME THREADS IFFT_WIDTH PLACE_DENSITY
+export BUILD_DIR   := $(BUILD)
+export REPORT_DIR  := $(REPORTS)
+export FLOW_DIR    := flow
+export RTL_DIR     := rtl
+export SDC_FILE    := constraints/func.sdc
+export SYNTH_PERIOD_PS := $(SYNTH_PERIOD)
+export TMPDIR      := /tmp
+
+OPENROAD_RUN := $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
+
+RTL_FILES    := $(sort $(wildcard rtl/*.sv rtl/*.svh))
+COMMON_FILES := flow/common.tcl
+
+.PHONY: all synth floorplan pdn place image check-flow check-floorplan \
+        check-floorplan-selftest checks check-model check-model-selftest \
+        signoff-function signoff-early ci clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+synth:     $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+pdn:       $(BUILD)/3_pdn.odb
+place:     $(BUILD)/4_place.odb
+
+$(BUILD) $(REPORTS) $(LOGS):
+	@mkdir -p $@
+
+# ------------------------------------------------------------------------------
+# Input stamps
+# ------------------------------------------------------------------------------
+
+# A stamp holds the hashes of a stage's inputs and is rewritten only when they
+# change, so a stage reruns on new content and never on a new date alone.
+define stamp
+	@{ sha256sum $(1); printf '%s\n' $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(BUILD)/1_synth.stamp: FORCE | $(BUILD)
+	$(call stamp,$(RTL_FILES) flow/synth.tcl flow/abc_delay.script,IFFT_WIDTH=$(IFFT_WIDTH) SYNTH_PERIOD=$(SYNTH_PERIOD))
+
+$(BUILD)/2_floorplan.stamp: $(BUILD)/1_synth.v FORCE
+	$(call stamp,$< flow/floorplan.tcl $(COMMON_FILES),THREADS=$(THREADS))
+
+$(BUILD)/3_pdn.stamp: $(BUILD)/2_floorplan.odb FORCE
+	$(call stamp,$< flow/pdn.tcl $(COMMON_FILES),THREADS=$(THREADS))
+
+$(BUILD)/4_place.stamp: $(BUILD)/3_pdn.odb FORCE
+	$(call stamp,$< flow/place.tcl flow/scan_swap.tcl flow/report.tcl $(COMMON_FILES) $(SDC_FILE),THREADS=$(THREADS) PLACE_DENSITY=$(PLACE_DENSITY))
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp | $(REPORTS) $(LOGS)
+	@echo "synth      IFFT_WIDTH=$(IFFT_WIDTH)"
+	@/usr/bin/time -f "%e s" -o $(LOGS)/1_synth.time \
+	  $(YOSYS) -c flow/synth.tcl > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.stamp | $(REPORTS) $(LOGS)
+	@echo "floorplan"
+	@/usr/bin/time -f "%e s" -o $(LOGS)/2_floorplan.time \
+	  $(OPENROAD_RUN) flow/floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 || { tail -20 $(LOGS)/2_floorplan.log; exit 1; }
+
+$(BUILD)/3_pdn.odb: $(BUILD)/3_pdn.stamp | $(REPORTS) $(LOGS)
+	@echo "pdn"
+	@/usr/bin/time -f "%e s" -o $(LOGS)/3_pdn.time \
+	  $(OPENROAD_RUN) flow/pdn.tcl > $(LOGS)/3_pdn.log 2>&1 || { tail -20 $(LOGS)/3_pdn.log; exit 1; }
+
+$(BUILD)/4_place.odb: $(BUILD)/4_place.stamp | $(REPORTS) $(LOGS)
+	@echo "place"
+	@/usr/bin/time -f "%e s" -o $(LOGS)/4_place.time \
+	  $(OPENROAD_RUN) flow/place.tcl > $(LOGS)/4_place.log 2>&1 || { tail -20 $(LOGS)/4_place.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------------------
+
+image: doc/figures/placed.png
+
+doc/figures/placed.png: $(BUILD)/4_place.odb scripts/placed_image.tcl scripts/placed_image.py
+	@mkdir -p doc/figures
+	PLACED_ODB=$(BUILD)/4_place.odb OUTLINE_FILE=$(BUILD)/placed_outline.txt \
+	  $(OPENROAD_RUN) scripts/placed_image.tcl > $(LOGS)/image.log 2>&1 || { tail -20 $(LOGS)/image.log; exit 1; }
+	$(PYTHON_EXE) scripts/placed_image.py $(BUILD)/placed_outline.txt $@
+
+# ------------------------------------------------------------------------------
+# Checks after placement
+# ------------------------------------------------------------------------------
+
+checks: check-flow check-floorplan check-floorplan-selftest
+
+check-flow: $(BUILD)/4_place.odb
+	$(OPENROAD_RUN) scripts/check_flow.tcl
+
+check-floorplan: $(BUILD)/4_place.odb
+	FLOORPLAN_ODB=$(BUILD)/2_floorplan.odb PLACED_ODB=$(BUILD)/4_place.odb \
+	  $(OPENROAD_RUN) scripts/check_floorplan.tcl
+
+# The check must fail on a copy with one macro flipped and one pin moved.
+check-floorplan-selftest: $(BUILD)/4_place.odb
+	@mkdir -p $(BUILD)/selftest
+	PLACED_ODB=$(BUILD)/4_place.odb BROKEN_ODB=$(BUILD)/selftest/broken.odb \
+	  $(OPENROAD_RUN) scripts/break_floorplan.tcl
+	@if FLOORPLAN_ODB=$(BUILD)/2_floorplan.odb PLACED_ODB=$(BUILD)/selftest/broken.odb \
+	    $(OPENROAD_RUN) scripts/check_floorplan.tcl \
+	    > $(BUILD)/selftest/check.log 2>&1; then \
+	  echo "FAIL: check_floorplan passed a broken floorplan"; exit 1; \
+	else \
+	  grep -E '^(FAIL|PASS|OPEN)' $(BUILD)/selftest/check.log; \
+	  echo "PASS: check_floorplan rejected the broken floorplan"; \
+	fi
+
+# ------------------------------------------------------------------------------
+# Model and sign-off
+# ------------------------------------------------------------------------------
+
+SIGNOFF        ?= signoff
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+check-model:
+	python3 model/test_model.py
+
+# The self-check must reject the model with one rounding rule broken.
+check-model-selftest:
+	@if python3 model/test_model.py --break > $(LOGS)/model_break.log 2>&1; then \
+	  echo "FAIL: model/test_model.py passed a broken model"; exit 1; \
+	else \
+	  tail -1 $(LOGS)/model_break.log; \
+	  echo "PASS: model/test_model.py rejected the broken model"; \
+	fi
+
+signoff-function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) \
+	  --out build/signoff/function
+
+signoff-early: $(BUILD)/4_place.odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place.odb -j $(THREADS) \
+	  --out build/signoff/early
+
+ci: | $(LOGS)
+	$(MAKE) signoff-function
+	$(MAKE) check-model check-model-selftest
+	$(MAKE) place
+	$(MAKE) checks
+	$(MAKE) signoff-early
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,83 @@
+<!-- ------------------------------------------------------------------------------
+README.md   Ilheus-IFFT block repository
+------------------------------------------------------------------------------- -->
+
+# Ilheus-IFFT
+
+Ilheus-IFFT is the downlink multi-carrier IFFT of an 8T8R radio unit. It takes
+active resource elements for two antenna streams on a 128-bit AXI4-Stream,
+fills a ping-pong grid, runs every symbol of up to eight NR or LTE carriers
+(4,096 points at 30 kHz, 2,048 points at 15 kHz) through one streaming IFFT at
+one sample per clk_core cycle, inserts the cyclic prefix, applies the
+3GPP TS 38.211 section 5.4 precompensation and each carrier's frequency-offset
+ramp, and sends two samples per beat on a 64-bit AXI4-Stream. It is one flat
+level, `ilheus_ifft`, in ASAP7 at 1.0625 GHz with 22 SRAM macros and five
+clocks, and is taken from SystemVerilog to GDS by the project's own Yosys and
+OpenROAD scripts.
+
+![Placed design](doc/figures/placed.png)
+
+The design is **not signed off**. The table below gives each target with the
+figure measured so far, the run that gave it and the commit it ran on.
+
+| Target | Specification | Measured | Run | Commit |
+|---|---|---|---|---|
+| IFFT input rate, workload (bench_ifft_msps) | at least 918 Msps | 987.2 Msps | `signoff run --only bench` | d5c01f4 |
+| Mixed sizes rate (bench_mixed_msps) | recorded | 982.9 Msps | `signoff run --only bench` | d5c01f4 |
+| Testbench runs | all pass | 11 of 11 | `signoff run --only bench` | d5c01f4 |
+| Mutants, all modules | at least 26 of 30 | 26 of 30 | `signoff run --only mutants` | 26a5c6b |
+| Mutants, control logic | at least 14 of 20 | 17 of 20 | `signoff run --only mutants` | 26a5c6b |
+| Line and branch coverage | at least 90% | 98.7% / 97.9% | `signoff run --only coverage` | 5ab9ec9 |
+| Cells (synthesis) | about 50,000 | see section 3 | `make synth` | |
+| Setup at placement, clk_core, SS | WNS no worse than -47 ps | see section 3 | `make place` | |
+| Everything else of the sign-off run | SIGNOFF PASS | not run yet | `signoff run` | |
+
+## 1 Status
+
+Closed: the specification (doc/spec.rst), the interface (doc/interface.rst),
+the design review table (doc/design_review.rst), the bit-accurate model, the
+full RTL with all 22 macros, the top-level testbench with its 11 runs, and the
+mutation bar.
+
+Open: the flow beyond placement (scan stitching, clock trees, routing, GDS),
+the whole sign-off run in both modes, and the items in signoff/pending.
+
+## 2 Tools
+
+The project needs these installed tools: the `signoff` command (the sign-off
+checks, version 1.6d), Yosys 0.69 with `read_slang`, OpenROAD 26Q2, Verilator
+5.046, Icarus Verilog 13, KLayout 0.30 with its Python module, GNU make and
+Python 3.11 with NumPy. The ASAP7 platform is read in place from
+`$FLOW_HOME/platforms/asap7`.
+
+## 3 Building
+
+The test command, which CI runs through `.ci/run`, is:
+
+    make ci
+
+It runs `signoff run signoff/ilheus_ifft.toml --only lock,design,bench,mutants`,
+the model's self-check, the flow through placement, the flow checks, the
+floorplan check and its self-test on a broken database, and
+`signoff run --early` on the placed database.
+
+The flow stages are make targets (`make synth`, `make floorplan`, `make pdn`,
+`make place`), each writing a database under build/ilheus_ifft/. A stage reruns
+when the content of its inputs changes. `make THREADS=8` sets the thread
+count, which is pinned so that runs repeat.
+
+## 4 Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| rtl/ | SystemVerilog, one module per file, with the generated twiddle ROMs |
+| tb/ | the top-level testbench and the project's models of three macros |
+| model/ | the bit-accurate Python model, its self-check and the case generator |
+| tests/cases/ | generated testbench inputs and expected outputs |
+| constraints/ | func.sdc and shift.sdc |
+| flow/ | one Tcl script per flow stage |
+| scripts/ | the project's own checks |
+| signoff/ | the sign-off configuration, the locked limits and the open items |
+| doc/ | specification, interface, design review, figures |
+| runs/ | the table of runs and a record of each run that decided something |
+| tools/ | generators of committed files |

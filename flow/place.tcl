@@ -71,6 +71,16 @@ global_connect
 # ------------------------------------------------------------------------------
 
 detailed_placement
+
+# ------------------------------------------------------------------------------
+# Setup repair
+# ------------------------------------------------------------------------------
+
+# Sizing and buffering of the paths that placement left short, so that placed
+# timing stands for what the netlist can reach before the clock tree.
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 

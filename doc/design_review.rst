@@ -120,8 +120,11 @@ The findings, their fixes and the tests that cover them are listed below.
        off the scan chains with a written reason.
      - The skew script over leaf registers, the crossings check for
        sync_error, and the scan script's list of unscanned flip-flops
-       (later)
-     - planned (first full pass)
+       (later). On the placed database of run R04, a timing query from
+       every cluster flop found endpoints only inside the cluster and at
+       the ring's synchronizer of sync_error, and the floorplan check found
+       the cluster's 13 cells within 12.3 µm of the clk_core pin.
+     - closed at the root (R04); skew and scan parts planned
    * - DR-9
      - Supply straps on M5 over the macros contradicted power on M8 and M9
        only, and took M5 tracks from the uplink corridor.
@@ -130,8 +133,12 @@ The findings, their fixes and the tests that cover them are listed below.
        stacks, and the macros' M4 stripes are reached by via stacks from M9.
        There is no strap on M3 to M7.
      - The floorplan check in CI (no supply wire on M3 to M7), and sign-off
-       grid and ir
-     - planned (floorplan check)
+       grid and ir. As built, M8 runs only in the macro grids, over the macro
+       rows, and the core between them is fed by M9 straps with via stacks
+       to the M1 and M2 rails, because M8 straps over the cell rows left no
+       room for the rail via stacks.
+     - floorplan check passed (R04, 0 supply wires on M3 to M7); grid and ir
+       planned
    * - DR-10
      - A grid half holds one symbol, so after a 2,048-point symbol (512
        reads) the loader still needs 819 writes for a following 4,096-point

@@ -1,0 +1,66 @@
+.. ------------------------------------------------------------------------------
+.. index.rst   Table of runs
+.. ------------------------------------------------------------------------------
+
+##############
+Table of runs
+##############
+
+Each row is one run of the flow or of the sign-off command that decided
+something. Timing is at the slow corner (SS, 0.63 V, 100 C) with the 5%
+derates and the specification's uncertainties, and with ideal clocks before
+the clock tree. A dash means the stage was not reached.
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Std cells
+     - Record
+   * - R01
+     - before 5ab9ec9
+     - testbench on RTL
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r01_bench_grid_capture.rst
+   * - R02
+     - before 4502f07
+     - placement
+     - -2,078 (-42.8 on clk_core without scan_en)
+     - -11,355,070
+     - -9.9
+     - \-
+     - \-
+     - 99,060
+     - r02_place_scan_en_chain.rst
+   * - R03
+     - 4502f07
+     - placement
+     - -191.4
+     - -97,034
+     - -10.1
+     - \-
+     - \-
+     - 101,156
+     - r03_place_fanout_bound.rst
+   * - R04
+     - 2232d1a
+     - placement
+     - -0.7
+     - -0.7
+     - -10.1
+     - \-
+     - \-
+     - 101,163
+     - r04_place_setup_repair.rst

@@ -24,23 +24,47 @@ figure measured so far, the run that gave it and the commit it ran on.
 |---|---|---|---|---|
 | IFFT input rate, workload (bench_ifft_msps) | at least 918 Msps | 987.2 Msps | `signoff run --only bench` | d5c01f4 |
 | Mixed sizes rate (bench_mixed_msps) | recorded | 982.9 Msps | `signoff run --only bench` | d5c01f4 |
-| Testbench runs | all pass | 11 of 11 | `signoff run --only bench` | d5c01f4 |
-| Mutants, all modules | at least 26 of 30 | 26 of 30 | `signoff run --only mutants` | 26a5c6b |
-| Mutants, control logic | at least 14 of 20 | 17 of 20 | `signoff run --only mutants` | 26a5c6b |
+| Testbench runs | all pass | 11 of 11 | `signoff run --only bench` (CI run) | 4502f07 |
+| Mutants, all modules | at least 26 of 30 | 26 of 30 | `signoff run --only mutants` (CI run) | 4502f07 |
+| Mutants, control logic | at least 14 of 20 | 17 of 20 | `signoff run --only mutants` (CI run) | 4502f07 |
 | Line and branch coverage | at least 90% | 98.7% / 97.9% | `signoff run --only coverage` | 5ab9ec9 |
-| Cells (synthesis) | about 50,000 | see section 3 | `make synth` | |
-| Setup at placement, clk_core, SS | WNS no worse than -47 ps | see section 3 | `make place` | |
+| Cells at synthesis | about 50,000 | 86,445 at IFFT_WIDTH 14 | `make synth`, R03 | 4502f07 |
+| IFFT_WIDTH | 14 to 16 | 14 (86,546 / 88,717 / 91,212 cells at 14 / 15 / 16) | `make synth`, R02 | 5ab9ec9 |
+| Starting utilization | 52% | 51.96% | `make checks`, R04 | 2232d1a |
+| Aspect ratio | 1.5:1, wide east-west | 1.500 (328.05 x 218.70 um die) | `make checks`, R04 | 2232d1a |
+| Setup at placement, clk_core, SS (estimate) | WNS no worse than -47 ps | -0.7 ps | `make place`, R04 | 2232d1a |
+| SLVT share of cells | at most 32% | 7.0% after placement | `make place`, R04 | 2232d1a |
+| Constraints and taps (`signoff --early`) | pass | lock, placement, constrained, exceptions, sdc pass | CI run on the placed database | 4502f07 |
 | Everything else of the sign-off run | SIGNOFF PASS | not run yet | `signoff run` | |
+
+Timing figures rest on the typical-only fakeram views (derated 10%) and on
+ideal clocks, so they are estimates.
 
 ## 1 Status
 
 Closed: the specification (doc/spec.rst), the interface (doc/interface.rst),
 the design review table (doc/design_review.rst), the bit-accurate model, the
-full RTL with all 22 macros, the top-level testbench with its 11 runs, and the
-mutation bar.
+full RTL with all 22 macros, the top-level testbench with its 11 runs, the
+mutation bar, both SDCs, and the flow through placement with its checks.
 
-Open: the flow beyond placement (scan stitching, clock trees, routing, GDS),
-the whole sign-off run in both modes, and the items in signoff/pending.
+Open:
+
+- The cell count is 86,445 at synthesis against the planned 50,000. The width
+  was set to 14, the lowest the customer accepts, because every width is far
+  above the plan; the IFFT alone is about 38,000 cells (five three-stage
+  multipliers), and ASAP7's lack of enable flops adds a mux to most registers.
+- The flow beyond placement: scan chain stitching, clock trees, routing, GDS,
+  and the whole sign-off run in both modes. The floorplan check reports the
+  chains as open, not as passed.
+- Hold (-10.1 ps with ideal clocks) is not repaired before the clock tree.
+- Mutants: 26 of 30 meets the bar with no margin. Survivor 17 (a hold-path
+  inversion of the output pairing register) is hidden by the zero-delay
+  order of the divided clocks, whose flops see clk_core registers' new
+  values at a shared edge; static timing covers that crossing. Survivor 4 is
+  an input bit that IFFT_WIDTH 14 drops. Survivors 3, 94 and 95 change no port
+  in any run tried.
+- The four-state Icarus simulation needs the kit's fakeram Verilog, which
+  Icarus cannot parse (specify block at line 58), so it is not run yet.
 
 ## 2 Tools
 

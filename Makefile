@@ -33,6 +33,7 @@ COMMON_FILES := flow/common.tcl
 
 .PHONY: all synth floorplan pdn place image check-flow check-floorplan \
         check-floorplan-selftest checks check-model check-model-selftest \
+        scan-flush scan-flush-selftest \
         signoff-function signoff-early ci clean FORCE
 .DELETE_ON_ERROR:
 
@@ -67,7 +68,7 @@ $(BUILD)/3_pdn.stamp: $(BUILD)/2_floorplan.odb FORCE
 	$(call stamp,$< flow/pdn.tcl $(COMMON_FILES),THREADS=$(THREADS))
 
 $(BUILD)/4_place.stamp: $(BUILD)/3_pdn.odb FORCE
-	$(call stamp,$< flow/place.tcl flow/scan_swap.tcl flow/report.tcl $(COMMON_FILES) $(SDC_FILE),THREADS=$(THREADS) PLACE_DENSITY=$(PLACE_DENSITY))
+	$(call stamp,$< flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/report.tcl $(COMMON_FILES) $(SDC_FILE),THREADS=$(THREADS) PLACE_DENSITY=$(PLACE_DENSITY))
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -109,7 +110,7 @@ doc/figures/placed.png: $(BUILD)/4_place.odb scripts/placed_image.tcl scripts/pl
 # Checks after placement
 # ------------------------------------------------------------------------------
 
-checks: check-flow check-floorplan check-floorplan-selftest
+checks: check-flow check-floorplan check-floorplan-selftest scan-flush scan-flush-selftest
 
 check-flow: $(BUILD)/4_place.odb
 	$(OPENROAD_RUN) scripts/check_flow.tcl
@@ -130,6 +131,31 @@ check-floorplan-selftest: $(BUILD)/4_place.odb
 	else \
 	  grep -E '^(FAIL|PASS|OPEN)' $(BUILD)/selftest/check.log; \
 	  echo "PASS: check_floorplan rejected the broken floorplan"; \
+	fi
+
+# ------------------------------------------------------------------------------
+# Scan flush
+# ------------------------------------------------------------------------------
+
+SCAN_DIR     := $(BUILD)/scan
+SCAN_NETLIST := $(SCAN_DIR)/$(DESIGN)_scan.v
+SCAN_FLUSH   := $(PYTHON_EXE) scripts/scan_flush.py --netlist $(SCAN_NETLIST) --chains $(BUILD)/scan_chains.txt
+
+$(SCAN_NETLIST): $(BUILD)/4_place.odb scripts/scan_netlist.tcl | $(LOGS)
+	@mkdir -p $(SCAN_DIR)
+	SCAN_ODB=$(BUILD)/4_place.odb SCAN_NETLIST=$@ \
+	  $(OPENROAD_RUN) scripts/scan_netlist.tcl > $(LOGS)/scan_netlist.log 2>&1 || { tail -20 $(LOGS)/scan_netlist.log; exit 1; }
+
+scan-flush: $(SCAN_NETLIST)
+	$(SCAN_FLUSH) --work $(SCAN_DIR)/flush
+
+# The flush must fail with two flops of chain 5 swapped in the expected order.
+scan-flush-selftest: $(SCAN_NETLIST)
+	@if $(SCAN_FLUSH) --work $(SCAN_DIR)/selftest --swap 5 > $(LOGS)/scan_flush_selftest.log 2>&1; then \
+	  echo "FAIL: scan_flush passed a swapped chain order"; exit 1; \
+	else \
+	  grep -E '^(FAIL|MISS)' $(LOGS)/scan_flush_selftest.log; \
+	  echo "PASS: scan_flush rejected the swapped chain order"; \
 	fi
 
 # ------------------------------------------------------------------------------

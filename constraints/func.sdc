@@ -126,21 +126,21 @@ set_output_delay {*}$ul_outside -min 0.0    [get_ports {ul_out_valid ul_out_data
 # ------------------------------------------------------------------------------
 
 # Chains 0 to 12 run on the clk_core family, 13 and 14 on clk_ring and 15 on
-# clk_ul. In this mode the ports carry no data, so their paths are held
-# inside one period of the chain's clock.
+# clk_ul. In this mode the ports carry no data, so they get a nominal 100 ps
+# outside the block, and the rest of a period of the chain's clock inside.
 set scan_core_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12]}]
 set scan_core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12]}]
-set_input_delay  {*}$core_outside -max 0.0 $scan_core_in
+set_input_delay  {*}$core_outside -max 100.0 $scan_core_in
 set_input_delay  {*}$core_outside -min 0.0 $scan_core_in
-set_output_delay {*}$core_outside -max 0.0 $scan_core_out
+set_output_delay {*}$core_outside -max 100.0 $scan_core_out
 set_output_delay {*}$core_outside -min 0.0 $scan_core_out
-set_input_delay  {*}$ring_outside -max 0.0 [get_ports {scan_in[13] scan_in[14]}]
+set_input_delay  {*}$ring_outside -max 100.0 [get_ports {scan_in[13] scan_in[14]}]
 set_input_delay  {*}$ring_outside -min 0.0 [get_ports {scan_in[13] scan_in[14]}]
-set_output_delay {*}$ring_outside -max 0.0 [get_ports {scan_out[13] scan_out[14]}]
+set_output_delay {*}$ring_outside -max 100.0 [get_ports {scan_out[13] scan_out[14]}]
 set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[13] scan_out[14]}]
-set_input_delay  {*}$ul_outside   -max 0.0 [get_ports scan_in[15]]
+set_input_delay  {*}$ul_outside   -max 100.0 [get_ports scan_in[15]]
 set_input_delay  {*}$ul_outside   -min 0.0 [get_ports scan_in[15]]
-set_output_delay {*}$ul_outside   -max 0.0 [get_ports scan_out[15]]
+set_output_delay {*}$ul_outside   -max 100.0 [get_ports scan_out[15]]
 set_output_delay {*}$ul_outside   -min 0.0 [get_ports scan_out[15]]
 
 # The flow leaves scan_en free. It changes only between shift and capture,

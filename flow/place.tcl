@@ -53,10 +53,17 @@ foreach fence $fences {
 }
 
 # ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+# Stitched before repair, so that the long hops where a chain crosses a macro
+# row are buffered like any other net.
+source $::env(FLOW_DIR)/scan_stitch.tcl
+
+# ------------------------------------------------------------------------------
 # Electrical repair
 # ------------------------------------------------------------------------------
 
-# One tie cell serves a few neighbouring SI pins until the chains replace them.
 repair_tie_fanout -separation 1.0 -max_fanout 8 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
 # scan_en reaches every scan flop: a fanout bound makes repair build it a
@@ -80,6 +87,7 @@ detailed_placement
 # timing stands for what the netlist can reach before the clock tree.
 estimate_parasitics -placement
 repair_timing -setup
+global_connect
 detailed_placement
 optimize_mirroring
 check_placement -verbose

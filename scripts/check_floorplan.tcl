@@ -337,32 +337,105 @@ result [expr {$cluster > 0 && $farthest <= 20.0}] divider_cluster \
 # Scan chains
 # ------------------------------------------------------------------------------
 
-# The chains are stitched after global placement in a later step. Until then
-# every SI is tied low, and this target is reported open, never passed.
+# Each chain is traced from scan_in[i] through buffers, SI pins and QN
+# outputs to scan_out[i]. A flop whose SI is still tied low is unscanned, which
+# only the root cluster may be.
+proc chain_loads {net} {
+  set found {}
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[lsearch -exact $seen $net] >= 0} continue
+    lappend seen $net
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend found [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend found [list flop $inst]
+      } elseif {[string match BUFx* $master]} {
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} {
+          lappend pending $out
+        }
+      }
+    }
+  }
+  return $found
+}
+
 set scan_flops 0
-set tied 0
+set tied {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   incr scan_flops
   set net [[$inst findITerm SI] getNet]
-  if {$net eq "NULL"} {
-    incr tied
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
-      incr tied
-      break
+  set low [expr {$net eq "NULL"}]
+  if {!$low} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        set low 1
+      }
     }
   }
+  if {$low} {
+    lappend tied [$inst getName]
+  }
 }
+
+set cluster_pattern {^(u_clock_reset\.(div2_q|div4_q|sync_sample|cluster_rst|sync_error|u_sync_error_clear_sync)|sync_error\$)}
+set chained 0
+set chain_faults {}
+set lengths {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set net [$port getNet]
+  set length 0
+  set last ""
+  while {1} {
+    set loads [chain_loads $net]
+    set flops [lsearch -all -inline -index 0 $loads flop]
+    set ports [lsearch -all -inline -index 0 $loads port]
+    if {[llength $flops] == 1} {
+      set last [lindex $flops 0 1]
+      incr length
+      if {$length > $scan_flops} {
+        lappend chain_faults "chain $chain loops"
+        break
+      }
+      set net [[$last findITerm QN] getNet]
+      continue
+    }
+    if {[llength $flops] == 0 && [lsearch -exact -index 1 $ports "scan_out\[$chain\]"] >= 0} {
+      break
+    }
+    lappend chain_faults "chain $chain breaks after $length flops"
+    break
+  }
+  if {$last ne "" && [string match *meta_q* [$last getName]]} {
+    lappend chain_faults "chain $chain ends on [$last getName]"
+  }
+  incr chained $length
+  lappend lengths $length
+}
+set stray [lsearch -all -inline -not -regexp $tied $cluster_pattern]
+
 if {$scan_flops == 0} {
   result 0 scan_chains "no scan flops in the database"
-} elseif {$tied == $scan_flops} {
+} elseif {[llength $tied] == $scan_flops} {
   puts [format "OPEN  %-22s %s" scan_chains "not stitched yet: $scan_flops scan flops, every SI tied low; chains not checked"]
   lappend open scan_chains
 } else {
-  result 0 scan_chains "$tied of $scan_flops SI pins tied low; chain tracing is not written yet"
+  set ok [expr {![llength $chain_faults] && ![llength $stray] && $chained + [llength $tied] == $scan_flops}]
+  result $ok scan_chains [format "%d flops on 16 chains (%s), %d unscanned, %d outside the root cluster %s" \
+    $chained [join $lengths " "] [llength $tied] [llength $stray] [join [concat $chain_faults [lrange $stray 0 4]] "; "]]
 }
 
 puts ""

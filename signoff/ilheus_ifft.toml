@@ -59,3 +59,23 @@ reason = "scan chains are stitched after global placement; scan_out is tied low 
 
 [power]
 workload = "test=workload"
+
+# ------------------------------------------------------------------------------
+# Scan ports in functional mode
+# ------------------------------------------------------------------------------
+
+# The chains' ports carry no data in func, where scan_en is 0, so they get a
+# nominal 100 ps outside the block. Their shift budgets are the specification's.
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.1]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.1]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10

@@ -64,3 +64,13 @@ the clock tree. A dash means the stage was not reached.
      - \-
      - 101,163
      - r04_place_setup_repair.rst
+   * - R05
+     - edd42fc
+     - placement with scan chains
+     - -1.7
+     - -2.0
+     - -10.1
+     - \-
+     - \-
+     - 88,061
+     - r05_place_scan_chains.rst

@@ -30,11 +30,12 @@ figure measured so far, the run that gave it and the commit it ran on.
 | Line and branch coverage | at least 90% | 98.7% / 97.9% | `signoff run --only coverage` | 5ab9ec9 |
 | Cells at synthesis | about 50,000 | 86,445 at IFFT_WIDTH 14 | `make synth`, R03 | 4502f07 |
 | IFFT_WIDTH | 14 to 16 | 14 (86,546 / 88,717 / 91,212 cells at 14 / 15 / 16) | `make synth`, R02 | 5ab9ec9 |
-| Starting utilization | 52% | 51.96% | `make checks`, R04 | 2232d1a |
-| Aspect ratio | 1.5:1, wide east-west | 1.500 (328.05 x 218.70 um die) | `make checks`, R04 | 2232d1a |
-| Setup at placement, clk_core, SS (estimate) | WNS no worse than -47 ps | -0.7 ps | `make place`, R04 | 2232d1a |
-| SLVT share of cells | at most 32% | 7.0% after placement | `make place`, R04 | 2232d1a |
-| Constraints and taps (`signoff --early`) | pass | lock, placement, constrained, exceptions, sdc pass | CI run on the placed database | 4502f07 |
+| Starting utilization | 52% | 51.96% | `make checks`, R05 | edd42fc |
+| Aspect ratio | 1.5:1, wide east-west | 1.500 (328.05 x 218.70 um die) | `make checks`, R05 | edd42fc |
+| Setup at placement, clk_core, SS (estimate) | WNS no worse than -47 ps | -1.7 ps | `make place`, R05 | edd42fc |
+| SLVT share of cells | at most 32% | 8.0% after placement | `make place`, R05 | edd42fc |
+| Scan chains | 16, by clock group | 16 (516 to 886 flops), flush passes | `make checks`, R05 | edd42fc |
+| Constraints and taps (`signoff --early`) | pass | lock, placement, constrained, exceptions, sdc pass | `make signoff-early` on R05 | edd42fc |
 | Everything else of the sign-off run | SIGNOFF PASS | not run yet | `signoff run` | |
 
 Timing figures rest on the typical-only fakeram views (derated 10%) and on
@@ -53,9 +54,9 @@ Open:
   was set to 14, the lowest the customer accepts, because every width is far
   above the plan; the IFFT alone is about 38,000 cells (five three-stage
   multipliers), and ASAP7's lack of enable flops adds a mux to most registers.
-- The flow beyond placement: scan chain stitching, clock trees, routing, GDS,
-  and the whole sign-off run in both modes. The floorplan check reports the
-  chains as open, not as passed.
+- The flow beyond placement: clock trees, routing, GDS, and the whole
+  sign-off run in both modes. The scan flush is a zero-delay simulation of the
+  placed netlist; shift timing after the clock tree is not checked yet.
 - Hold (-10.1 ps with ideal clocks) is not repaired before the clock tree.
 - Mutants: 26 of 30 meets the bar with no margin. Survivor 17 (a hold-path
   inversion of the output pairing register) is hidden by the zero-delay
@@ -81,9 +82,11 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs `signoff run signoff/ilheus_ifft.toml --only lock,design,bench,mutants`,
-the model's self-check, the flow through placement, the flow checks, the
-floorplan check and its self-test on a broken database, and
-`signoff run --early` on the placed database.
+the model's self-check and its failure on a broken model, the flow through
+placement with scan stitching, the flow checks, the floorplan check and its
+failure on a broken database, the scan flush through all 16 chains and its
+failure on a swapped chain order, and `signoff run --early` on the placed
+database. From a clean clone it takes about 30 minutes at 4 threads.
 
 The flow stages are make targets (`make synth`, `make floorplan`, `make pdn`,
 `make place`), each writing a database under build/ilheus_ifft/. A stage reruns

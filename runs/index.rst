@@ -65,7 +65,7 @@ the clock tree. A dash means the stage was not reached.
      - 101,163
      - r04_place_setup_repair.rst
    * - R05
-     - edd42fc
+     - edd42fc, scan budgets 0 ps
      - placement with scan chains
      - -1.7
      - -2.0
@@ -74,3 +74,13 @@ the clock tree. A dash means the stage was not reached.
      - \-
      - 88,061
      - r05_place_scan_chains.rst
+   * - R06
+     - edd42fc
+     - placement with scan chains
+     - +0.2
+     - 0.0
+     - -10.0
+     - \-
+     - \-
+     - 88,152
+     - r05_place_scan_chains.rst, section 5

@@ -70,4 +70,18 @@ SLVT share                         7.0%          8.0%
 Scan chains                        none          16, flush passes
 =================================  ============  ============
 
+5 Rerun with the committed budgets (R06)
+=========================================
+
+``make place`` ran again on the tree of commit edd42fc, where the scan ports
+carry the 100 ps functional budget (834 s at 4 threads). Placement met
+timing:
+
+.. code-block:: text
+
+   std_cells                     88152
+   slvt_share                      8.1 %
+   wns                             0.2 ps
+   worst_hold                    -10.0 ps
+
 Not run: clock trees, routing, hold repair, the scan flush with delays.

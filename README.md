@@ -32,8 +32,8 @@ figure measured so far, the run that gave it and the commit it ran on.
 | IFFT_WIDTH | 14 to 16 | 14 (86,546 / 88,717 / 91,212 cells at 14 / 15 / 16) | `make synth`, R02 | 5ab9ec9 |
 | Starting utilization | 52% | 51.96% | `make checks`, R05 | edd42fc |
 | Aspect ratio | 1.5:1, wide east-west | 1.500 (328.05 x 218.70 um die) | `make checks`, R05 | edd42fc |
-| Setup at placement, clk_core, SS (estimate) | WNS no worse than -47 ps | -1.7 ps | `make place`, R05 | edd42fc |
-| SLVT share of cells | at most 32% | 8.0% after placement | `make place`, R05 | edd42fc |
+| Setup at placement, clk_core, SS (estimate) | WNS no worse than -47 ps | +0.2 ps | `make place`, R06 | edd42fc |
+| SLVT share of cells | at most 32% | 8.1% after placement | `make place`, R06 | edd42fc |
 | Scan chains | 16, by clock group | 16 (516 to 886 flops), flush passes | `make checks`, R05 | edd42fc |
 | Constraints and taps (`signoff --early`) | pass | lock, placement, constrained, exceptions, sdc pass | `make signoff-early` on R05 | edd42fc |
 | Everything else of the sign-off run | SIGNOFF PASS | not run yet | `signoff run` | |
@@ -57,7 +57,7 @@ Open:
 - The flow beyond placement: clock trees, routing, GDS, and the whole
   sign-off run in both modes. The scan flush is a zero-delay simulation of the
   placed netlist; shift timing after the clock tree is not checked yet.
-- Hold (-10.1 ps with ideal clocks) is not repaired before the clock tree.
+- Hold (-10.0 ps with ideal clocks) is not repaired before the clock tree.
 - Mutants: 26 of 30 meets the bar with no margin. Survivor 17 (a hold-path
   inversion of the output pairing register) is hidden by the zero-delay
   order of the divided clocks, whose flops see clk_core registers' new

@@ -105,8 +105,9 @@ The findings, their fixes and the tests that cover them are listed below.
        scan_en free. The sign-off modes hold scan_en at 0 (func) and 1
        (shift).
      - Sign-off in shift mode, hold at FF, and the scan flush simulation
-       through every chain (later)
-     - planned (first full pass)
+       through every chain. The flush of the placed netlist (zero delay,
+       16 chains) passed in run R05.
+     - flush passed (R05); shift hold at FF planned
    * - DR-8
      - The divider at the clk_core root is about 270 ps ahead of the leaf
        registers, and the architecture joined it to them (the reset state
@@ -124,7 +125,8 @@ The findings, their fixes and the tests that cover them are listed below.
        every cluster flop found endpoints only inside the cluster and at
        the ring's synchronizer of sync_error, and the floorplan check found
        the cluster's 13 cells within 12.3 µm of the clk_core pin.
-     - closed at the root (R04); skew and scan parts planned
+     - closed at the root (R04); scan list written (R05, nine cluster
+       flops off the chains); skew planned
    * - DR-9
      - Supply straps on M5 over the macros contradicted power on M8 and M9
        only, and took M5 tracks from the uplink corridor.

@@ -43,6 +43,9 @@ ideal clocks, so they are estimates.
 
 ## 1 Status
 
+`.ci/run` passed from a clean clone of commit edd42fc with an empty HOME in
+28 min 50 s at 4 threads, and its placement reproduced run R06 exactly.
+
 Closed: the specification (doc/spec.rst), the interface (doc/interface.rst),
 the design review table (doc/design_review.rst), the bit-accurate model, the
 full RTL with all 22 macros, the top-level testbench with its 11 runs, the
@@ -52,7 +55,7 @@ Open:
 
 - The cell count is 86,445 at synthesis against the planned 50,000. The width
   was set to 14, the lowest the customer accepts, because every width is far
-  above the plan; the IFFT alone is about 38,000 cells (five three-stage
+  above that figure; the IFFT alone is about 38,000 cells (five three-stage
   multipliers), and ASAP7's lack of enable flops adds a mux to most registers.
 - The flow beyond placement: clock trees, routing, GDS, and the whole
   sign-off run in both modes. The scan flush is a zero-delay simulation of the

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# Makefile   Ilheus-IFFT flow through placement and its checks
+# Makefile   Ilheus-IFFT flow through global routing and its checks
 # ------------------------------------------------------------------------------
 
 DESIGN        := ilheus_ifft
@@ -31,9 +31,9 @@ OPENROAD_RUN := $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 RTL_FILES    := $(sort $(wildcard rtl/*.sv rtl/*.svh))
 COMMON_FILES := flow/common.tcl
 
-.PHONY: all synth floorplan pdn place image check-flow check-floorplan \
-        check-floorplan-selftest checks check-model check-model-selftest \
-        scan-flush scan-flush-selftest \
+.PHONY: all synth floorplan pdn place cts grt image check-flow check-floorplan \
+        check-floorplan-selftest checks check-clocks check-clocks-selftest \
+        check-model check-model-selftest scan-flush scan-flush-selftest \
         signoff-function signoff-early ci clean FORCE
 .DELETE_ON_ERROR:
 
@@ -43,6 +43,8 @@ synth:     $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 pdn:       $(BUILD)/3_pdn.odb
 place:     $(BUILD)/4_place.odb
+cts:       $(BUILD)/5_cts.odb
+grt:       $(BUILD)/6_1_grt.odb
 
 $(BUILD) $(REPORTS) $(LOGS):
 	@mkdir -p $@
@@ -70,6 +72,12 @@ $(BUILD)/3_pdn.stamp: $(BUILD)/2_floorplan.odb FORCE
 $(BUILD)/4_place.stamp: $(BUILD)/3_pdn.odb FORCE
 	$(call stamp,$< flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/report.tcl $(COMMON_FILES) $(SDC_FILE),THREADS=$(THREADS) PLACE_DENSITY=$(PLACE_DENSITY))
 
+$(BUILD)/5_cts.stamp: $(BUILD)/4_place.odb FORCE
+	$(call stamp,$< flow/cts.tcl flow/corners.tcl $(COMMON_FILES) $(SDC_FILE),THREADS=$(THREADS))
+
+$(BUILD)/6_1_grt.stamp: $(BUILD)/5_cts.odb FORCE
+	$(call stamp,$< flow/route.tcl flow/corners.tcl $(COMMON_FILES) $(SDC_FILE),THREADS=$(THREADS))
+
 # ------------------------------------------------------------------------------
 # Stages
 # ------------------------------------------------------------------------------
@@ -93,6 +101,16 @@ $(BUILD)/4_place.odb: $(BUILD)/4_place.stamp | $(REPORTS) $(LOGS)
 	@echo "place"
 	@/usr/bin/time -f "%e s" -o $(LOGS)/4_place.time \
 	  $(OPENROAD_RUN) flow/place.tcl > $(LOGS)/4_place.log 2>&1 || { tail -20 $(LOGS)/4_place.log; exit 1; }
+
+$(BUILD)/5_cts.odb: $(BUILD)/5_cts.stamp | $(REPORTS) $(LOGS)
+	@echo "cts"
+	@/usr/bin/time -f "%e s" -o $(LOGS)/5_cts.time \
+	  $(OPENROAD_RUN) flow/cts.tcl > $(LOGS)/5_cts.log 2>&1 || { tail -20 $(LOGS)/5_cts.log; exit 1; }
+
+$(BUILD)/6_1_grt.odb: $(BUILD)/6_1_grt.stamp | $(REPORTS) $(LOGS)
+	@echo "global route"
+	@/usr/bin/time -f "%e s" -o $(LOGS)/6_1_grt.time \
+	  $(OPENROAD_RUN) flow/route.tcl > $(LOGS)/6_1_grt.log 2>&1 || { tail -20 $(LOGS)/6_1_grt.log; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Picture
@@ -156,6 +174,46 @@ scan-flush-selftest: $(SCAN_NETLIST)
 	else \
 	  grep -E '^(FAIL|MISS)' $(LOGS)/scan_flush_selftest.log; \
 	  echo "PASS: scan_flush rejected the swapped chain order"; \
+	fi
+
+# ------------------------------------------------------------------------------
+# Clock checks
+# ------------------------------------------------------------------------------
+
+# Corner, mode, parasitics and limits can be set on the command line, for
+# example make check-clocks CLOCK_CORNER=fast CLOCK_SKEW_PS=60.
+CLOCK_ODB        ?= $(BUILD)/5_cts.odb
+CLOCK_CORNER     ?= slow
+CLOCK_MODE       ?= func
+CLOCK_PARASITICS ?= placement
+CLOCK_LIMITS      = CLOCK_CORE_INSERTION_PS=$(CLOCK_CORE_INSERTION_PS) \
+                    CLOCK_DIVIDED_INSERTION_PS=$(CLOCK_DIVIDED_INSERTION_PS) \
+                    CLOCK_SKEW_PS=$(CLOCK_SKEW_PS) CLOCK_CROSSING_PS=$(CLOCK_CROSSING_PS)
+
+check-clocks: $(CLOCK_ODB) | $(REPORTS) $(LOGS)
+	@CLOCK_ODB=$(CLOCK_ODB) CLOCK_CORNER=$(CLOCK_CORNER) CLOCK_MODE=$(CLOCK_MODE) \
+	  CLOCK_PARASITICS=$(CLOCK_PARASITICS) $(CLOCK_LIMITS) \
+	  $(OPENROAD_RUN) scripts/clock_skew.tcl > $(LOGS)/clock_skew.log 2>&1; status=$$?; \
+	  sed -n '/^Clock arrivals/,$$p' $(LOGS)/clock_skew.log \
+	    | tee $(REPORTS)/clock_skew_$(CLOCK_CORNER)_$(CLOCK_MODE).rpt; \
+	  exit $$status
+
+# The check must pass the tree with every limit at 1 ns and fail it with
+# the crossing limit at 10 ps.
+CLOCK_LOOSE := CLOCK_CORE_INSERTION_PS=1000 CLOCK_DIVIDED_INSERTION_PS=1000 CLOCK_SKEW_PS=1000
+
+check-clocks-selftest: $(BUILD)/5_cts.odb
+	@mkdir -p $(BUILD)/selftest
+	@if ! CLOCK_ODB=$(BUILD)/5_cts.odb $(CLOCK_LOOSE) CLOCK_CROSSING_PS=1000 \
+	    $(OPENROAD_RUN) scripts/clock_skew.tcl > $(BUILD)/selftest/clock_skew_loose.log 2>&1; then \
+	  echo "FAIL: clock_skew rejected the tree at 1 ns limits"; exit 1; \
+	fi
+	@if CLOCK_ODB=$(BUILD)/5_cts.odb $(CLOCK_LOOSE) CLOCK_CROSSING_PS=10 \
+	    $(OPENROAD_RUN) scripts/clock_skew.tcl > $(BUILD)/selftest/clock_skew_tight.log 2>&1; then \
+	  echo "FAIL: clock_skew passed a 10 ps crossing limit"; exit 1; \
+	else \
+	  grep -E 'FAIL' $(BUILD)/selftest/clock_skew_tight.log; \
+	  echo "PASS: clock_skew passed 1 ns limits and rejected a 10 ps crossing limit"; \
 	fi
 
 # ------------------------------------------------------------------------------

@@ -84,3 +84,13 @@ the clock tree. A dash means the stage was not reached.
      - \-
      - 88,152
      - r05_place_scan_chains.rst, section 5
+   * - R07
+     - 4502f07 with chains
+     - clock tree; global route stopped in hold repair
+     - -43.0 (tree), -15.8 (global route)
+     - -55.8 (tree), -25.4 (global route)
+     - -159.6 at FF (tree), about -121 at FF (global route)
+     - 0
+     - \-
+     - 109,033
+     - r07_cts_first_tree.rst

@@ -1,0 +1,24 @@
+# ------------------------------------------------------------------------------
+# corners.tcl   Slow and fast corners from the clock tree on
+# ------------------------------------------------------------------------------
+
+set fast_libs {}
+foreach vt {LVT RVT SLVT} {
+  lappend fast_libs \
+    $lib_dir/asap7sc7p5t_AO_${vt}_FF_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_FF_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_FF_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+}
+
+# The macros have typical views only, so the same .lib serves both corners.
+proc read_corner_libraries {} {
+  define_corners slow fast
+  foreach lib [concat $::slow_libs $::macro_libs] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $::fast_libs $::macro_libs] {
+    read_liberty -corner fast $lib
+  }
+}

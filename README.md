@@ -57,8 +57,12 @@ Open:
   was set to 14, the lowest the customer accepts, because every width is far
   above that figure; the IFFT alone is about 38,000 cells (five three-stage
   multipliers), and ASAP7's lack of enable flops adds a mux to most registers.
-- The flow beyond placement: clock trees, routing, GDS, and the whole
-  sign-off run in both modes. The scan flush is a zero-delay simulation of the
+- The flow beyond placement. The clock-tree and global-route stages exist
+  (`make cts grt`, outside CI) and ran once (R07): clk_core misses its 350 ps
+  insertion and 80 ps skew (552 ps, 233 ps), the divided clocks miss 420 ps,
+  the crossings meet 80 ps, global route has no overflow, and hold at FF is
+  not closed. Detailed routing, GDS and the whole sign-off run in both modes
+  have not run. The scan flush is a zero-delay simulation of the
   placed netlist; shift timing after the clock tree is not checked yet.
 - Hold (-10.0 ps with ideal clocks) is not repaired before the clock tree.
 - Mutants: 26 of 30 meets the bar with no margin. Survivor 17 (a hold-path
@@ -92,7 +96,9 @@ failure on a swapped chain order, and `signoff run --early` on the placed
 database. From a clean clone it takes about 30 minutes at 4 threads.
 
 The flow stages are make targets (`make synth`, `make floorplan`, `make pdn`,
-`make place`), each writing a database under build/ilheus_ifft/. A stage reruns
+`make place`, and outside CI `make cts` and `make grt`), each writing a
+database under build/ilheus_ifft/. `make check-clocks` measures insertion
+delay, skew and crossing skew on the clock-tree database. A stage reruns
 when the content of its inputs changes. `make THREADS=8` sets the thread
 count, which is pinned so that runs repeat.
 

@@ -27,7 +27,7 @@ figure measured so far, the run that gave it and the commit it ran on.
 | Testbench runs | all pass | 11 of 11 | `signoff run --only bench` (CI run) | 4502f07 |
 | Mutants, all modules | at least 26 of 30 | 26 of 30 | `signoff run --only mutants` (CI run) | 4502f07 |
 | Mutants, control logic | at least 14 of 20 | 17 of 20 | `signoff run --only mutants` (CI run) | 4502f07 |
-| Line and branch coverage | at least 90% | 98.7% / 97.9% | `signoff run --only coverage` | 5ab9ec9 |
+| Line and branch coverage | at least 90% | 98.7% / 98.0% | `signoff run --only coverage` | 2991afd |
 | Cells at synthesis | about 50,000 | 86,445 at IFFT_WIDTH 14 | `make synth`, R03 | 4502f07 |
 | IFFT_WIDTH | 14 to 16 | 14 (86,546 / 88,717 / 91,212 cells at 14 / 15 / 16) | `make synth`, R02 | 5ab9ec9 |
 | Starting utilization | 52% | 51.96% | `make checks`, R05 | edd42fc |

@@ -7,7 +7,7 @@ THREADS       ?= 8
 IFFT_WIDTH    ?= 14
 SYNTH_PERIOD  ?= 941
 PLACE_DENSITY ?= 0.60
-DRT_END_ITER  ?= 30
+DRT_END_ITER  ?=
 
 FLOW_HOME     ?= /opt/orfs/flow
 YOSYS         ?= yosys

@@ -18,15 +18,22 @@ if {![grt::have_routes]} {
 # Detailed routing
 # ------------------------------------------------------------------------------
 
-# The router stops after DRT_END_ITER passes (30 unless set) rather than its
-# default 64. Each pass after the third took 5 to 9 minutes on this design.
-set last_pass $::env(DRT_END_ITER)
+# The router runs to its own pass limit (64) and stops early once no
+# violation is left. DRT_END_ITER, when set, caps the passes for a trial
+# run; the sign-off build leaves it unset. Each pass after the third took
+# 5 to 9 minutes on this design (R18).
+set pass_limit {}
+set last_pass "64 (the router's limit)"
+if {[info exists ::env(DRT_END_ITER)] && $::env(DRT_END_ITER) ne ""} {
+  set last_pass $::env(DRT_END_ITER)
+  set pass_limit [list -droute_end_iter $last_pass]
+}
 # The violations are also written every five passes, so that their places
 # are known while the router still runs.
 detailed_route \
   -output_drc $report_dir/6_route_drc.rpt \
   -drc_report_iter_step 5 \
-  -droute_end_iter $last_pass \
+  {*}$pass_limit \
   -verbose 1
 
 # ------------------------------------------------------------------------------

@@ -159,8 +159,8 @@ then shift), `grt` (global route and setup repair), `route` (detailed
 route), `eco` (hold at FF in both modes, hold and setup at SS, routing of
 the touched nets), `final` (fill) and `gds` (KLayout stream). A stage reruns
 when the content of its inputs changes. `THREADS` (default 8) and
-`DRT_END_ITER` (default 30, the detailed router's pass limit) are part of
-the stages' inputs, so a run repeats exactly at the same values.
+`DRT_END_ITER` (unset by default, so the detailed router runs to its own
+pass limit of 64; set only to cap a trial run) are part of the stages' inputs, so a run repeats exactly at the same values.
 
 The sign-off is
 

@@ -3,7 +3,8 @@
 # ------------------------------------------------------------------------------
 
 .PHONY: signoff own-checks own-summary own-checks-selftest own-selftest-slvt own-selftest-uplink \
-        own-selftest-sdc own-selftest-abstract own-shift_hops own-selftest-shift-hops
+        own-selftest-sdc own-selftest-abstract own-shift_hops own-selftest-shift-hops \
+        own-selftest-gate-copies
 
 # FINAL_ODB can name a copy of an earlier database to run the own checks
 # without the flow, for example make own-checks FINAL_ODB=/path/to/4_place.odb.
@@ -34,7 +35,7 @@ SPEF_fast              := $(SIGNOFF_OUT)/parasitics/FF.spef
 CLOCK_RUNS    := $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES),clock_skew_$(corner)_$(mode)))
 ABSTRACT_RUNS := $(foreach mode,func shift,$(foreach corner,SS FF,abstract_$(mode)_$(corner)))
 OWN_NAMES     := floorplan scan_flush fourstate $(CLOCK_RUNS) slvt_share uplink_stages sdc_clocks crossing_order \
-                 shift_hops $(ABSTRACT_RUNS)
+                 shift_hops gate_copies $(ABSTRACT_RUNS)
 
 # ------------------------------------------------------------------------------
 # Status of one check
@@ -132,6 +133,12 @@ own-slvt_share: $(FINAL_ODB)
 own-uplink_stages: $(FINAL_ODB)
 	$(call own_run,uplink_stages,CHECK_ODB=$(FINAL_ODB) $(OPENROAD_RUN) scripts/check_uplink.tcl)
 
+# Stands in for sign-off's rtl:macros item (signoff/pending): SRAM clock
+# pins below copies of their RTL clock gate.
+own-gate_copies: $(FINAL_ODB)
+	$(call own_run,gate_copies,CHECK_ODB=$(FINAL_ODB) CHECK_REF_ODB=$(FLOORPLAN_ODB) \
+	  $(OPENROAD_RUN) scripts/check_gate_copies.tcl)
+
 own-sdc_clocks: $(FINAL_ODB)
 	$(call own_run,sdc_clocks,$(PYTHON_EXE) scripts/check_sdc_clocks.py --odb $(FINAL_ODB) \
 	  --work $(OWN_WORK)/sdc_clocks $(SDC_MODES))
@@ -153,7 +160,27 @@ own-shift_hops: $(FINAL_ODB)
 
 own-checks-selftest: check-floorplan-selftest scan-flush-selftest check-clocks-selftest \
                      fourstate-selftest own-selftest-slvt own-selftest-uplink own-selftest-sdc \
-                     crossing-order-selftest own-selftest-abstract own-selftest-shift-hops
+                     crossing-order-selftest own-selftest-abstract own-selftest-shift-hops \
+                     own-selftest-gate-copies
+
+# The check must name both faults that break_gate_copies.tcl plants in a
+# copy of the final database (the copies exist only after the tree).
+own-selftest-gate-copies: $(FINAL_ODB)
+	@mkdir -p $(OWN_SELFTEST)
+	@CHECK_ODB=$(FINAL_ODB) BROKEN_ODB=$(OWN_SELFTEST)/gate_copies_broken.odb \
+	  BROKEN_FAULTS=$(OWN_SELFTEST)/gate_copies_faults.txt \
+	  $(OPENROAD_RUN) scripts/break_gate_copies.tcl > $(OWN_SELFTEST)/gate_copies_break.log 2>&1 \
+	  || { tail -20 $(OWN_SELFTEST)/gate_copies_break.log; exit 1; }
+	@if CHECK_ODB=$(OWN_SELFTEST)/gate_copies_broken.odb CHECK_REF_ODB=$(FLOORPLAN_ODB) \
+	    $(OPENROAD_RUN) scripts/check_gate_copies.tcl > $(OWN_SELFTEST)/gate_copies_check.log 2>&1; then \
+	  echo "FAIL: check_gate_copies passed a broken copy"; exit 1; \
+	fi
+	@while IFS= read -r fault; do \
+	  grep -qF "FAIL  $$fault" $(OWN_SELFTEST)/gate_copies_check.log \
+	    || { tail -20 $(OWN_SELFTEST)/gate_copies_check.log; echo "FAIL: check_gate_copies missed $$fault"; exit 1; }; \
+	done < $(OWN_SELFTEST)/gate_copies_faults.txt
+	@grep '^FAIL' $(OWN_SELFTEST)/gate_copies_check.log
+	@echo "PASS: check_gate_copies rejected both planted faults"
 
 # The check must fail on a copy with about half of its cells swapped to SLVT.
 own-selftest-slvt: $(SELFTEST_ODB)

@@ -6,7 +6,8 @@ The architecture was reviewed before design work by reviewers who had only
 the requirements and the architecture. They worked concrete cases through it
 and reported the faults they could show. Findings DR-1 to DR-10 come from the
 first review and DR-11 to DR-15 from a second one. Both reviews worked by
-reading. DR-16 came from the crossing-order simulation of section 5. Every fix below is part of the Ilheus-IFFT specification and
+reading. DR-16 came from the crossing-order simulation of section 5, and DR-17 from
+the routing of runs R18 and R20a. Every fix below is part of the Ilheus-IFFT specification and
 interface. The status of a row names the run that passed it, or stays planned
 until the run that covers it has a result.
 
@@ -258,6 +259,23 @@ The findings, their fixes and the tests that cover them are listed below.
      - open: alive_q changes at 15 shared edges in the 11 zero-delay runs;
        the 11 silicon-order runs pass with the same outputs and figures
        (commit 70078e4)
+   * - DR-17
+     - The plan put the grid macros in index order, G0/G1 to G6/G7. Each
+       sample of a grid word is read from one of two candidate macros, G(k)
+       and G(k+4), which then stood two pairs apart, and synthesis builds
+       each read-data bit's multiplexer from gates that take one lane of
+       each candidate (320 of the 448 gates that take read data). The placer
+       put 70% of every grid macro's read-data loads in the corridor's north
+       channel, and the detailed router's violations gathered there (R18: 63
+       of its last 71 in x 150 to 160 µm, y 140 to 160 µm; R20a: 1,047 of
+       1,050 after pass 5 in x 140 to 180 µm, y 140 to 160 µm).
+     - high
+     - The two candidates of each sample face each other across one
+       channel: G0/G4, G1/G5, G2/G6 and G3/G7, and the uplink corridor runs
+       over G2 and G6 (flow/floorplan.tcl). The plan's names and the
+       corridor's place are kept.
+     - ``make grt`` congestion map and detailed routing of R20
+     - planned: R20 running
 
 =============
 2 Bench runs

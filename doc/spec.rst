@@ -853,7 +853,7 @@ synthesis. The regions follow the data flow from north to east to south:
 
           north edge: s_axis_* over the grid channels        ul_out_* over pair 3
    +------+----------------------------------------------+------------------+
-   |      | G0 ch G1 | G2 ch G3 | G4 ch G5 | G6 ch G7     | IFFT stages      |
+   |      | G0 ch G4 | G1 ch G5 | G2 ch G6 | G3 ch G7     | IFFT stages      |
    | west |  grid, north row, 84 um                      | 1 to 10, small   |
    | band +----------------------------------------------+ delay-line SRAMs,|
    |      |  loader, feeder, CP reader, rotator,         | twiddle RAM,     |
@@ -874,10 +874,13 @@ shared channel at least 14 µm wide and the taps sit in the channel rows. The
 east region holds IFFT stages 1 to 10 in pipeline order from north to south,
 with the small delay-line SRAMs, the twiddle RAM beside the W4096 multiplier,
 and the multipliers. The output leaves on the south edge under O0 and O1, and
-the input arrives on the north edge over the grid channels.
+the input arrives on the north edge over the grid channels. Each sample of a
+grid word is read from one of two candidate macros, G(k) and G(k+4), so the
+two candidates face each other across one channel, where the sample's read
+multiplexer stands (DR-17).
 
 The neighbor's uplink bus runs straight through the macro field over pair 3
-(G4 and G5, O4 and D11) on M5 and M7, with its two stages in the middle band
+(G2 and G6, O4 and D11) on M5 and M7, with its two stages in the middle band
 beneath it. Its pins hold the same x positions on the north and south edges.
 
 Signals use M1 to M7, and M8 and M9 carry power only. The power grid has cell

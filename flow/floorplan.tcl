@@ -97,12 +97,19 @@ proc place_pair {pair left right y} {
   place_inside [find_macro $right] $right_x $y R0
 }
 
-# grid, north row
+# grid, north row. Each of the four samples of a grid word is read from one
+# of two candidate macros, g(k) and g(k+4) (ifft_grid.sv), and synthesis
+# builds each bit's multiplexer from gates that take one lane of each
+# candidate. The two candidates of a sample therefore face each other across
+# one channel, where their multiplexer stands. With G0/G1 to G6/G7 side by
+# side, 70% of every grid macro's read-data loads were placed in the
+# corridor's north channel and 845 of the router's 1,050 violations after
+# pass 5 lay there (R20).
 set north_y [expr {$core_y1 - 84.0}]
-place_pair 0 g0 g1 $north_y
-place_pair 1 g2 g3 $north_y
-place_pair 2 g4 g5 $north_y
-place_pair 3 g6 g7 $north_y
+place_pair 0 g0 g4 $north_y
+place_pair 1 g1 g5 $north_y
+place_pair 2 g2 g6 $north_y
+place_pair 3 g3 g7 $north_y
 
 # output buffer and stages 11 and 12, south row
 place_pair 0 o0   o1   $core_y0
@@ -176,7 +183,7 @@ fence divider_cluster \
   [list $core_x0 [expr {$clock_entry_y - 4.05}] [expr {$core_x0 + 8.1}] [expr {$clock_entry_y + 4.05}]] \
   $cluster
 
-# Uplink stages A and B in the middle band under pair 2 (G4/G5 over O4/D11).
+# Uplink stages A and B in the middle band under pair 2 (G2/G6 over O4/D11).
 # Stage B drives the ul_out ports, so synthesis names its flops after them.
 set corridor_x0 [expr {$core_x0 + $west_band + 2 * $pair_width}]
 set corridor_x1 [expr {$corridor_x0 + $pair_width}]

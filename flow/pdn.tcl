@@ -49,16 +49,8 @@ add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $strap_pitch -off
 set stack_cut_pitch {0.114 0.114}
 set stack_columns   4
 
-# The rails' stacks have two cuts a level. In R18, 68 of the router's last
-# 71 violations were signal wires on M3 against the 0.37 um pads of
-# four-cut rail stacks, which stand every 0.54 um a net under each M9 strap
-# and wall off about ten M3 tracks each; two cuts leave pads of about 0.15 um.
-# A cell row draws about 65 uA a stack (R17), so the stack's drop rises
-# from about 2 mV to about 4 mV (0.3% more of the 0.7 V supply).
-set rail_stack_columns 2
-
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $stack_cut_pitch -max_columns $rail_stack_columns
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $stack_cut_pitch -max_columns $stack_columns
 
 # ------------------------------------------------------------------------------
 # Macro grids

@@ -122,7 +122,7 @@ result [expr {![llength $bad]}] macro_placement [expr {[llength $bad] ? [join $b
 # Pairs, orientation and channels
 # ------------------------------------------------------------------------------
 
-set pairs {{g0 g1} {g2 g3} {g4 g5} {g6 g7} {o0 o1} {o2 o3} {o4 d11} {d12a d12b}}
+set pairs {{g0 g4} {g1 g5} {g2 g6} {g3 g7} {o0 o1} {o2 o3} {o4 d11} {d12a d12b}}
 set orient_bad {}
 set channel_bad {}
 set narrowest 1e9
@@ -299,8 +299,8 @@ result [expr {$low_straps == 0}] no_straps_m3_m7 "$low_straps supply wires on M3
 # Placed groups
 # ------------------------------------------------------------------------------
 
-set corridor_x0 [[[find_macro g4] getBBox] xMin]
-set corridor_x1 [[[find_macro g5] getBBox] xMax]
+set corridor_x0 [[[find_macro g2] getBBox] xMin]
+set corridor_x1 [[[find_macro g6] getBBox] xMax]
 set outside 0
 set uplink 0
 set group [$block findGroup uplink_stages]

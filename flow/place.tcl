@@ -71,6 +71,108 @@ foreach fence $fences {
 }
 
 # ------------------------------------------------------------------------------
+# Cells that serve the fences' members
+# ------------------------------------------------------------------------------
+
+# The solver placed the gates between fence members beside the members'
+# own unfenced places, and those stay where they were when the members are
+# pulled in. In R18 the inverters between uplink stages A and B stood at
+# the north edge, 100 um from both flops, and 788 pins of the uplink
+# stages broke the slew limit at SS in sign-off. A cell that shares a net
+# of at most 64 pins with a member, and stands more than 20 um from the
+# mean of the other pins of its nets, is moved to that mean, outside the
+# fences, before legalization. Two passes let a short chain follow.
+set member_names [dict create]
+set fence_boxes {}
+foreach fence $fences {
+  lassign $fence name x0 y0 x1 y1 members
+  lappend fence_boxes [list $x0 $y0 $x1 $y1]
+  foreach member $members {
+    dict set member_names $member 1
+  }
+}
+set dbu [$block getDefUnits]
+set follow_limit [expr {20 * $dbu}]
+
+# The nearest point outside every fence, one row clear of its edge
+proc outside_fences {x y} {
+  foreach box $::fence_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set clear [expr {round(0.27 * $::dbu)}]
+      set moves [list [list [expr {$x - $x0}] [expr {$x0 - $clear}] $y] [list [expr {$x1 - $x}] [expr {$x1 + $clear}] $y] \
+                      [list [expr {$y - $y0}] $x [expr {$y0 - $clear}]] [list [expr {$y1 - $y}] $x [expr {$y1 + $clear}]]]
+      lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+    }
+  }
+  return [list $x $y]
+}
+
+# Nets of at most 64 pins, each with its pins' places and whether it
+# reaches a member, taken once a pass
+proc small_nets {} {
+  set nets [dict create]
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set iterms [$net getITerms]
+    set bterms [$net getBTerms]
+    if {[llength $iterms] + [llength $bterms] > 64} continue
+    set member 0
+    set points {}
+    foreach iterm $iterms {
+      set inst [$iterm getInst]
+      if {[dict exists $::member_names [$inst getName]]} {
+        set member 1
+      }
+      lappend points [$inst getName] {*}[$inst getLocation]
+    }
+    foreach bterm $bterms {
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      lappend points "" [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    dict set nets [$net getName] [list $member $points]
+  }
+  return $nets
+}
+
+set followed 0
+foreach pass {1 2} {
+  set nets [small_nets]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $member_names $name] || [$inst isFixed] || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set serves 0
+    set sum_x 0.0
+    set sum_y 0.0
+    set pins 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![dict exists $nets [$net getName]]} continue
+      lassign [dict get $nets [$net getName]] member points
+      if {$member} {
+        set serves 1
+      }
+      foreach {other px py} $points {
+        if {$other eq $name} continue
+        set sum_x [expr {$sum_x + $px}]
+        set sum_y [expr {$sum_y + $py}]
+        incr pins
+      }
+    }
+    if {!$serves || $pins == 0} continue
+    set mean_x [expr {int($sum_x / $pins)}]
+    set mean_y [expr {int($sum_y / $pins)}]
+    lassign [$inst getLocation] x y
+    if {abs($x - $mean_x) + abs($y - $mean_y) <= $follow_limit} continue
+    $inst setLocation {*}[outside_fences $mean_x $mean_y]
+    incr followed
+  }
+}
+puts "Cells moved to the fence members they serve: $followed"
+
+# ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------
 

@@ -5,17 +5,29 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/corners.tcl
 
-# Steps in order: hold in func and in shift at FF, hold and setup in func at
-# SS, then the routing of every net that the repairs touched. Each repair
-# step reads its corner's libraries alone, as sign-off does.
+# Steps in order: hold in func and in shift at FF, hold, slew and setup in
+# func at SS, then the routing of every net that the repairs touched. Each
+# repair step reads its corner's libraries alone, as sign-off does.
+#
+# Extraction runs in a session of its own (ECO_STEP extract), which writes
+# the SPEF and no database. The extractor reorders each net's wire; on R18
+# the databases written after it carried 2,710 nets whose reordered wires
+# the detailed router then found broken, and the ECO's routing crashed.
 set step $::env(ECO_STEP)
 set steps {
   hold_func  {6_route.odb            6_2_eco_hold_func.odb  fast func}
   hold_shift {6_2_eco_hold_func.odb  6_3_eco_hold_shift.odb fast shift}
   setup      {6_3_eco_hold_shift.odb 6_4_eco_setup.odb      slow func}
   route      {6_4_eco_setup.odb      6_eco.odb              slow func}
+  extract    {{}                     {}                     slow func}
+  release    {{}                     {}                     slow func}
 }
 lassign [dict get $steps $step] input output corner mode
+if {$step in {extract release}} {
+  set input $::env(ECO_INPUT)
+} elseif {$step eq "route" && [info exists ::env(ECO_ROUTE_INPUT)]} {
+  set input $::env(ECO_ROUTE_INPUT)
+}
 
 if {$corner eq "fast"} {
   read_fast_libraries
@@ -43,15 +55,16 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 
 # The kit's rules give one corner. The via resistances are the platform's,
 # and the parasitics reach the timer only through a SPEF read back. So
-# extracted, the R12 route read the same FF hold slack as sign-off.
+# extracted, the R12 route read the same FF hold slack as sign-off. The
+# session that extracts writes no database (see above).
 proc extract {name} {
   foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
     [$::tech findLayer $layer] setResistance $ohms
   }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $::build_dir/$name.spef
-  read_spef $::build_dir/$name.spef
+  write_spef $name
+  read_spef $name
 }
 
 proc figures {} {
@@ -114,15 +127,95 @@ proc legalize {before} {
   }
 }
 
+# ------------------------------------------------------------------------------
+# Extraction
+# ------------------------------------------------------------------------------
+
+# ECO_INPUT's parasitics into ECO_SPEF; with ECO_REPORT, the slack at SS of
+# the extracted design into that report.
+if {$step eq "extract"} {
+  extract $build_dir/$::env(ECO_SPEF)
+  if {[info exists ::env(ECO_REPORT)]} {
+    set handle [open $report_dir/$::env(ECO_REPORT) w]
+    puts $handle "# $input, func mode, SS, extracted parasitics"
+    puts $handle ""
+    foreach name {wns_setup_slow_ps tns_setup_slow_ps worst_hold_slow_ps tns_hold_slow_ps} value [figures] {
+      puts $handle [format "%-28s %12.1f" $name $value]
+    }
+    close $handle
+  }
+  exit 0
+}
+
+# ------------------------------------------------------------------------------
+# Release of the nets that the router named
+# ------------------------------------------------------------------------------
+
+# After a failed routing pass the nets that the router named (a pin it
+# could not reach, a connection it found broken) lose their wires too, as
+# the closing help advises, and the routing runs again from ECO_OUTPUT.
+if {$step eq "release"} {
+  set handle [open $::env(ECO_NETS)]
+  set names [split [string trim [read $handle]] \n]
+  close $handle
+  set released 0
+  set unknown 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      incr unknown
+      continue
+    }
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr released
+    }
+  }
+  puts "Released the wires of $released of [llength $names] named nets ($unknown names not in the database)"
+  if {$released == 0} {
+    puts "Error: no named net had wires to release"
+    exit 1
+  }
+  write_db $build_dir/$::env(ECO_OUTPUT)
+  exit 0
+}
+
 set handle [open $report_dir/6_eco_$step.rpt w]
 puts $handle "# 6_eco $step, $mode mode, [dict get {fast FF slow SS} $corner], extracted parasitics"
 puts $handle ""
 
+# ------------------------------------------------------------------------------
+# Repair steps
+# ------------------------------------------------------------------------------
+
 if {$step ne "route"} {
-  extract 6_eco_$step
+  # extracted from the input database by the extract step
+  read_spef $build_dir/6_eco_$step.spef
   set before_figures [figures]
   set before [snapshot]
 
+  # The guides of the first routing are loaded, and the global router
+  # follows the edits, so that only the nets that they touch get new guides.
+  # The layer adjustments are those of route.tcl.
+  foreach {layer adjustment} {M2 0.25 M3 0.00 M4 0.00 M5 0.00 M6 0.00 M7 0.00} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  if {![grt::have_routes]} {
+    puts "Error: $input holds no global route guides"
+    exit 1
+  }
+  global_route -start_incremental
+
+  # Slew and capacitance at SS on the extracted wires: in R18 the uplink
+  # stages' long nets read up to 472 ps of slew at sign-off against the
+  # kit's 320 ps, where the placement estimate had seen none.
+  if {$corner eq "slow"} {
+    repair_design -verbose
+  }
   # Hold at SS counts too: the port paths of the scan inputs missed it there
   # in R12, where skew grows with the slow corner's delays.
   repair_timing -hold -hold_margin 5.0 -verbose
@@ -131,6 +224,7 @@ if {$step ne "route"} {
   }
   legalize $before
   set touched [release_nets $before]
+  global_route -end_incremental -allow_congestion
   set after_figures [figures]
 
   puts $handle [format "%-28s %12s %12s" figure before after]
@@ -147,24 +241,26 @@ if {$step ne "route"} {
 # Routing
 # ------------------------------------------------------------------------------
 
-# The router keeps every net that still has its wires and routes the
-# released ones from fresh guides.
+# The router starts from every net's wires, with the guides of the first
+# routing, and routes the released nets from the guides that the repair
+# steps' incremental global route left in the database. The router's first
+# pass still reworks every region (on R18's database it ended with 7,191
+# violations, and with 5,567 after a global route of every net).
 set unrouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} {
     incr unrouted
   }
 }
-global_route -allow_congestion
+if {![grt::have_routes]} {
+  puts "Error: $input holds no global route guides"
+  exit 1
+}
 detailed_route -output_drc $report_dir/6_eco_drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]
 
-extract 6_eco
 puts $handle [format "%-28s %12d" nets_routed_again $unrouted]
 puts $handle [format "%-28s %12d" drc_violations $violations]
-foreach name {wns_setup_slow_ps tns_setup_slow_ps worst_hold_slow_ps tns_hold_slow_ps} value [figures] {
-  puts $handle [format "%-28s %12.1f" $name $value]
-}
 close $handle
 
 if {$violations > 0} {

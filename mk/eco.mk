@@ -6,7 +6,7 @@
 
 eco: $(BUILD)/6_eco.odb
 
-ECO_FILES := flow/eco.tcl flow/corners.tcl $(COMMON_FILES) constraints/func.sdc constraints/shift.sdc
+ECO_FILES := flow/eco.tcl scripts/eco_route.sh scripts/eco_router_nets.py flow/corners.tcl $(COMMON_FILES) constraints/func.sdc constraints/shift.sdc
 
 # ------------------------------------------------------------------------------
 # Input stamps
@@ -28,14 +28,26 @@ $(BUILD)/6_eco.stamp: $(BUILD)/6_4_eco_setup.odb FORCE
 # Steps
 # ------------------------------------------------------------------------------
 
+# A repair step first extracts its input in a session of its own, which
+# writes the SPEF and no database (see flow/eco.tcl).
 define eco_step
 $(BUILD)/$(1).odb: $(BUILD)/$(1).stamp | $(REPORTS) $(LOGS)
 	@echo "eco        $(2)"
+	@ECO_STEP=extract ECO_INPUT=$(3) ECO_SPEF=6_eco_$(2).spef $(OPENROAD_RUN) flow/eco.tcl \
+	  > $(LOGS)/$(1)_extract.log 2>&1 || { tail -20 $(LOGS)/$(1)_extract.log; exit 1; }
 	@ECO_STEP=$(2) /usr/bin/time -f "%e s" -o $(LOGS)/$(1).time \
 	  $(OPENROAD_RUN) flow/eco.tcl > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
 endef
 
-$(eval $(call eco_step,6_2_eco_hold_func,hold_func))
-$(eval $(call eco_step,6_3_eco_hold_shift,hold_shift))
-$(eval $(call eco_step,6_4_eco_setup,setup))
-$(eval $(call eco_step,6_eco,route))
+$(eval $(call eco_step,6_2_eco_hold_func,hold_func,6_route.odb))
+$(eval $(call eco_step,6_3_eco_hold_shift,hold_shift,6_2_eco_hold_func.odb))
+$(eval $(call eco_step,6_4_eco_setup,setup,6_3_eco_hold_shift.odb))
+
+# Routing of the released nets, then the extraction that the views and the
+# report of the routed ECO use.
+$(BUILD)/6_eco.odb: $(BUILD)/6_eco.stamp | $(REPORTS) $(LOGS)
+	@echo "eco        route"
+	@/usr/bin/time -f "%e s" -o $(LOGS)/6_eco.time \
+	  scripts/eco_route.sh $(BUILD) $(LOGS) $(OPENROAD_RUN)
+	@ECO_STEP=extract ECO_INPUT=6_eco.odb ECO_SPEF=6_eco.spef ECO_REPORT=6_eco_extracted.rpt \
+	  $(OPENROAD_RUN) flow/eco.tcl > $(LOGS)/6_eco_extract.log 2>&1 || { tail -20 $(LOGS)/6_eco_extract.log; exit 1; }

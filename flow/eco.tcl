@@ -112,11 +112,15 @@ proc release_nets {before} {
   return [dict size $nets]
 }
 
-# Only new and resized cells move in legalization.
+# Only new and resized cells move in legalization. On R18's database a lock
+# on every cell that existed before left 5 resized cells overlapping their
+# neighbours, and finishing stopped on them (R21).
 proc legalize {before} {
   set locked {}
   foreach inst [$::block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }

@@ -49,6 +49,58 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 foreach blockage $blockages {
   odb::dbBlockage_destroy $blockage
 }
+
+# Gates that only join uplink stage flops (the inverter from each stage A
+# flop's QN to its stage B flop's D, since the scan flops have QN only)
+# join the uplink fence. Moved beside the fence instead (R20), 257 of them
+# lined its north edge and 840 of the router's 871 violations after pass 5
+# lay there.
+set uplink_index [lsearch -index 0 $fences uplink_stages]
+if {$uplink_index >= 0} {
+  set uplink_fence [lindex $fences $uplink_index]
+  set uplink_members [dict create]
+  foreach member [lindex $uplink_fence 5] {
+    dict set uplink_members $member 1
+  }
+  set joined {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $uplink_members $name] || [$inst isFixed] || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set inner 0
+    set outer 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      if {[llength [$net getBTerms]] > 0} {
+        incr outer
+        break
+      }
+      set iterms [$net getITerms]
+      if {[llength $iterms] > 64} {
+        incr outer
+        break
+      }
+      foreach other $iterms {
+        set other_name [[$other getInst] getName]
+        if {$other_name eq $name} continue
+        if {[dict exists $uplink_members $other_name]} {
+          incr inner
+        } else {
+          incr outer
+          break
+        }
+      }
+      if {$outer} break
+    }
+    if {$inner > 0 && $outer == 0} {
+      lappend joined $name
+    }
+  }
+  lset fences $uplink_index 5 [concat [lindex $uplink_fence 5] $joined]
+  puts "Gates joined to the uplink fence: [llength $joined]"
+}
 foreach fence $fences {
   lassign $fence name x0 y0 x1 y1 members
   set region [odb::dbRegion_create $block $name]

@@ -303,10 +303,15 @@ set corridor_x0 [[[find_macro g2] getBBox] xMin]
 set corridor_x1 [[[find_macro g6] getBBox] xMax]
 set outside 0
 set uplink 0
+set gates 0
 set group [$block findGroup uplink_stages]
 if {$group ne "NULL"} {
   foreach inst [$group getInsts] {
-    incr uplink
+    if {[[$inst getMaster] isSequential]} {
+      incr uplink
+    } else {
+      incr gates
+    }
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     if {$x < $corridor_x0 || $x > $corridor_x1} {
@@ -314,7 +319,7 @@ if {$group ne "NULL"} {
     }
   }
 }
-result [expr {$uplink == 514 && $outside == 0}] uplink_stages "$uplink flops, $outside outside the corridor over pair 2"
+result [expr {$uplink == 514 && $outside == 0}] uplink_stages "$uplink flops and $gates gates, $outside outside the corridor over pair 2"
 
 set clock_pin [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set farthest 0.0

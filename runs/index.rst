@@ -214,3 +214,33 @@ the clock tree. A dash means the stage was not reached.
      - \-
      - \-
      - r19_shift_hops.rst
+   * - R20
+     - aa73b87 (R20a), 9d75c3a and 418bf3f (R20)
+     - detailed routing, stopped after pass 7 (R20a) and pass 5 (R20)
+     - -3.0 (R20a), -1.3 (R20) at global route
+     - -14.7 (R20a), -7.2 (R20) at global route
+     - \-
+     - 0 (R20a 272, R20 218 gcells over 80%)
+     - R20a 837 after pass 7; R20 871 after pass 5
+     - 86,397 (R20, placement)
+     - r20_read_mux_floorplan.rst
+   * - R21
+     - 45c94e5 on R18's route
+     - ECO stage (finishing stopped on overlapping resized cells)
+     - +4.9 (after the ECO, flow's extraction)
+     - 0
+     - +11.3 at SS (after the ECO, flow's extraction)
+     - \-
+     - 2 after 56 passes
+     - \-
+     - r21_eco_on_r18.rst
+   * - R22
+     - afee378
+     - detailed routing, running at commit time
+     - -1.1 (global route)
+     - -5.2 (global route)
+     - +12.2 func, +15.0 shift at FF (placement parasitics)
+     - 0 (122 gcells over 80%)
+     - see record
+     - 86,397 (placement)
+     - r22_uplink_gates_in_fence.rst

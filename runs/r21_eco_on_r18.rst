@@ -70,6 +70,8 @@ cells that repair_design had resized (for example _099670_, INVx1 to
 INVx2) overlapping their neighbours (DPL-0033). The ECO's legalization had
 locked every cell that existed before the repair, resized ones included,
 so the grown cells could not move. flow/eco.tcl now locks only cells whose
-master is unchanged. The repair and routing steps were not run again on
-this database, so R21 has no sign-off run, and the figures above are the
-flow's own.
+master is unchanged. With it the setup step, run again on the same input
+at 4 threads, gave the same figures (844 nets to route) and a database
+that passed check_placement, where the first one reported the five
+overlaps. The routing step was not run again, so R21 has no sign-off run,
+and the figures above are the flow's own.

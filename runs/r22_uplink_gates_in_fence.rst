@@ -1,0 +1,57 @@
+.. ------------------------------------------------------------------------------
+.. r22_uplink_gates_in_fence.rst   The uplink's inter-stage gates in its fence
+.. ------------------------------------------------------------------------------
+
+#############################################
+R22 The uplink's inter-stage gates in its fence
+#############################################
+
+Run: ``make grt`` and then ``make route`` at the default settings (8
+threads, no pass limit) on commit afee378, from the placement on; synthesis,
+floorplan and power grid are R20's with equal inputs.
+
+1 Change
+========
+
+R20's placement moved every cell that serves a fence member and stood more
+than 20 µm from the mean of its nets' other pins to that mean, outside the
+fences. The inverters between the uplink's stage A and stage B flops join
+only members, so the mean lay inside the fence and each was put on the
+fence's nearest edge; 840 of R20's 871 router violations after pass 5 lay
+there. placement now adds to the uplink fence every gate whose nets reach
+only its members (256 gates), before the members are pulled in; the rule of
+R20 then moves the remaining 589 cells.
+
+2 Results
+=========
+
+Placement gave 86,397 cells, -0.2 ps of setup at SS with ideal clocks, and
+-4.9 ps of hold before the tree; the floorplan check passed, its uplink
+item with 514 flops and 256 gates in the corridor. The clock trees read as
+in R20 (clk_core 385.1 to 430.7 ps, clk_div4 392.4 to 419.2 ps, clk_div2
+420.2 to 434.8 ps at SS on placement parasitics). Hold repair at FF went
+from -66.1 to +12.2 ps in func, and shift was at +10.3 ps before its own
+repair and +15.0 ps after.
+
+Global route: no overflow, -186.2 ps before and -1.1 ps after repair at SS,
+795,481 µm of wire. The congestion map (doc/figures/congestion.png) has
+122 gcells over 80% of their M2 to M7 tracks, against 218 in R20 and 308
+in R18, and the worst at 133.8%.
+
+==========  ========  ==================  ==========  ==============
+Run         Overflow  Setup after repair  Over 80%    Worst gcell
+==========  ========  ==================  ==========  ==============
+R18         0         -3.5 ps             308         not recorded
+R20a        0         -3.0 ps             272         109.2%
+R20         0         -1.3 ps             218         144.8%
+R22         0         -1.1 ps             122         133.8%
+==========  ========  ==================  ==========  ==============
+
+R20a had R18's placement and two-cut rail stacks; its map was drawn in this
+change's session.
+
+3 Detailed routing
+==================
+
+Started at 04:22 on the day of the run; its counts follow below as far as
+they came.

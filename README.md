@@ -21,10 +21,14 @@ The design is **not signed off**. The table below gives each target with the
 figure measured so far, the run that gave it and the commit it ran on. Run
 R18 is the first full build with the closure changes (fixed outline, fence
 blockage in placement, rebuilt clock trees, hold in both modes, register-file
-supply grid, synthesis that keeps the RTL's registers). Its ECO's routing
-step crashed in the detailed router, so its sign-off figures come from the
-routed database before the ECO, finished with `make -o
-build/ilheus_ifft/6_eco.odb final gds` from a copy of 6_route.odb.
+supply grid, synthesis that keeps the RTL's registers). Its sign-off figures
+come from the routed database before the ECO, finished with `make -o
+build/ilheus_ifft/6_eco.odb final gds` from a copy of 6_route.odb. Runs R20
+to R22 moved the grid macros next to their read partners (DR-17) and the
+uplink's inter-stage gates into its fence, and R21 ran the repaired ECO
+stage on R18's route; R22 is the current build and was in detailed routing
+when this revision was committed. No build since R18 has reached a sign-off
+run.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -36,22 +40,22 @@ build/ilheus_ifft/6_eco.odb final gds` from a copy of 6_route.odb.
 | Line and branch coverage | at least 90% | 98.7% / 98.0% | `signoff run --only coverage` | 70078e4 |
 | Cells at synthesis | about 50,000 | 85,786 at IFFT_WIDTH 14 | `make synth`, R16 | f7c7532 |
 | IFFT_WIDTH | 14 to 16 | 14 (86,546 / 88,717 / 91,212 cells at 14 / 15 / 16 before f7c7532) | `make synth`, R02 | 5ab9ec9 |
-| Outline (die_area_um2) | 71,900 to 71,930 µm² | 71,916 µm², 328.428 x 218.970 µm, fixed | `make floorplan`, R18 | 5e12291 |
-| Starting utilization | 52% | 51.75% | floorplan check, R18 | 5e12291 |
-| Aspect ratio | 1.5:1, wide east-west | 1.500 | floorplan check, R18 | 5e12291 |
-| Setup at placement, SS, ideal clocks | WNS no worse than -47 ps | -0.2 ps | `make place`, R18 | 5e12291 |
-| Scan chains | 16, by clock group | 16 (516 to 880 flops, 13,114 in all), flush of the placed netlist passes | `make checks`, R18 | 5e12291 |
-| Global route | no overflow, timing nearly met | 0 overflow, -3.5 ps at SS after repair, 308 gcells over 80% of their tracks (R12: 995) | `make grt`, R18 | 5e12291 |
-| Detailed routing | no violation | 71 after the router's 31 passes (R12: 4,974 after 5), 68 of them signal to rail via stacks in the corridor's north channel | `make route`, R18 | 5e12291 |
-| Timing on extracted parasitics before the ECO | not negative | setup -7.4 ps at SS; hold -5.7 ps at SS, -5.3 ps func and -24.0 ps shift at FF; after the ECO repairs +3.2 / +5.8 / +5.0 / +5.0 ps, rerouting of the 75 touched nets running | `make eco`, R18 | 5e12291 |
-| clk_core insertion, SS | at most 350 ps | 448.8 ps (estimate, placement parasitics); R12 on sign-off parasitics 518.7 ps | `make cts`, R18 | 5e12291 |
-| clk_div2 / clk_div4 insertion, SS | at most 420 ps | 469.0 / 475.7 ps (estimate, placement parasitics) | `make cts`, R18 | 5e12291 |
-| Skew in a domain, SS | at most 80 ps | 34.8 / 13.2 / 27.7 ps on clk_core / clk_div2 / clk_div4 (estimate, placement parasitics); R12 98.0 ps on clk_core | `make cts`, R18 | 5e12291 |
+| Outline (die_area_um2) | 71,900 to 71,930 µm² | 71,916 µm², 328.428 x 218.970 µm, fixed | `make floorplan`, R22 | afee378 |
+| Starting utilization | 52% | 51.75% | floorplan check, R22 | afee378 |
+| Aspect ratio | 1.5:1, wide east-west | 1.500 | floorplan check, R22 | afee378 |
+| Setup at placement, SS, ideal clocks | WNS no worse than -47 ps | -0.2 ps | `make place`, R22 | afee378 |
+| Scan chains | 16, by clock group | 16 (516 to 880 flops, 13,114 in all), flush of the placed netlist passes | `make checks`, R22 | afee378 |
+| Global route | no overflow, timing nearly met | 0 overflow, -1.1 ps at SS after repair, 122 gcells over 80% of their tracks (R18: 308, R12: 995) | `make grt`, R22 | afee378 |
+| Detailed routing | no violation | R18: 71 after 31 passes (R12: 4,974 after 5), 63 in the corridor's north channel (DR-17); R22 running, no pass limit | `make route`, R18; R22 | 5e12291; afee378 |
+| Timing on the flow's extraction | not negative | R18 before the ECO: setup -7.4 ps at SS; hold -5.7 ps at SS, -5.3 ps func and -24.0 ps shift at FF; after the whole ECO stage on R18's route (R21): setup +4.9 ps, hold +11.3 ps at SS, 2 routing violations left | `make eco`, R21 on R18's route | 45c94e5 |
+| clk_core insertion, SS | at most 350 ps | 430.7 ps (estimate, placement parasitics; R18 448.8 ps); R12 on sign-off parasitics 518.7 ps; three tree structures miss (signoff/pending) | `make cts`, R22 | afee378 |
+| clk_div2 / clk_div4 insertion, SS | at most 420 ps | 434.8 / 419.2 ps (estimate, placement parasitics; R18 469.0 / 475.7 ps) | `make cts`, R22 | afee378 |
+| Skew in a domain, SS | at most 80 ps | 45.6 / 14.6 / 26.8 ps on clk_core / clk_div2 / clk_div4 (estimate, placement parasitics); R12 98.0 ps on clk_core | `make cts`, R22 | afee378 |
 | Crossing skew, SS | at most 80 ps | R12 on sign-off parasitics: 88.8 ps grid, 39.5 ps serializer | own clock check, R12 | 2bd38c3 |
 | Setup, sign-off, SS | not negative | -7.4 ps, 3 endpoints, before the ECO (estimate); R12 -22.4 ps | `signoff run`, R18 before the ECO | 5e12291 |
 | Hold, sign-off | not negative | before the ECO: func -5.7 ps at SS, -4.2 ps at FF; shift -3.0 ps at SS, -4.2 ps at FF, at most 6 endpoints each (estimate); R12 shift -56.2 ps on 848 | `signoff run`, R18 before the ECO | 5e12291 |
 | Static IR drop | at most 3% a rail | 2.61% VDD (18.3 mV at u_fft.u_sram_d6), 1.50% VSS, ir check passes; R12 7.93% / 5.48% | `signoff run`, R18 before the ECO | 5e12291 |
-| SLVT share of cells | at most 32% | 8.4% at placement (R18); 10.14% in the final layout of R12 | `make place`, R18 | 5e12291 |
+| SLVT share of cells | at most 32% | 8.5% at placement (R22); 10.14% in the final layout of R12 | `make place`, R22 | afee378 |
 | Uplink stages | exactly two | 257 of 257 bits (R12) | own check, R12 | 2bd38c3 |
 | Power, workload | recorded | 185.1 mW (estimate, typical macro views) | `signoff run`, R12 | 2bd38c3 |
 | Whole sign-off run | SIGNOFF PASS | before the ECO: SIGNOFF FAIL, 20 checks pass; open: rtl, routing, lvs, slack, electrical; failed: ir, drc and clocks only on obsolete pending rows (since removed) and record (the figures differ from runs/signoff.csv of R12, not yet recorded again) | `signoff run`, R18 before the ECO | 5e12291 |
@@ -60,12 +64,14 @@ Timing figures rest on the typical-only fakeram views, which the
 constraints derate by 10%, so every figure from the clock tree on is an
 estimate for the SRAM paths.
 
-![Global-route congestion, run R18](doc/figures/congestion.png)
+![Global-route congestion, run R22](doc/figures/congestion.png)
 
 The congestion map above shows, for each group of 4 x 4 gcells, the busiest
 gcell's route guides against its M2 to M7 tracks (white none, yellow half,
-red all). R12's ring around the uplink fence is gone; what is left lies in
-the corridor's north channel between G4 and G5.
+red all). R12's ring around the uplink fence and R18's spot in the
+corridor's north channel are gone; what is left is a small spot on the
+uplink fence near x = 150 µm and a strip across the corridor's north
+channel at y = 166 µm.
 
 ## 1 Status
 
@@ -81,20 +87,35 @@ Closed since R12:
 - The dense ring of cells around the uplink fence, which held the worst
   routing demand and R12's 4,974 routing violations, came from lifting the
   fences in global placement; a blockage now holds their area (R13, R14).
+- The corridor's north channel, where R18's last 71 routing violations
+  lay: every grid sample reads one of two macros, G(k) and G(k+4), and its
+  multiplexer drew 70% of every grid macro's read-data loads into that one
+  channel. The two candidates now face each other across one channel (G0/G4,
+  G1/G5, G2/G6, G3/G7; DR-17), and each macro's loads lie in its own
+  channel (R20).
+- The inverters between the uplink's two stages stood at the north edge,
+  100 µm from their flops, which gave R18's 788 slew violations; they now
+  join the uplink fence, and other cells that serve fence members follow
+  them before legalization (R20, R22). R22's global route has 122 gcells
+  over 80% of their tracks against R18's 308.
 - The clock trees are rebuilt: clock gates copied to their own registers,
   four-way global trees from the entries with no buffer in the uplink
   corridor, delay only at early region roots, a buffer for the root cluster,
   bypass legs matched to the divider legs, and scan_mode buffered across the
   die (R13, R18).
 - Hold is repaired in func and in shift (scan_mode at 1) in sessions of
-  their own, and a scripted ECO stage (flow/eco.tcl) repairs hold at FF in
-  both modes and hold and setup at SS on extracted parasitics, then routes
-  the touched nets. Its extraction reproduced sign-off's FF hold figures
-  on R12 exactly.
+  their own. The ECO stage (flow/eco.tcl) repairs hold at FF in both modes,
+  and slew, hold and setup at SS, on its own extraction, and routes the
+  touched nets. Its routing crashed in R18 because the extraction reordered
+  the wires of the database that the step then wrote; extraction now runs in
+  a session of its own, and on R18's route the whole stage ran through
+  (R21: setup +4.9 ps, hold +11.3 ps at SS, 2 routing violations left).
 - The register files have their own supply stacks; sign-off's ir check read
-  2.61% on R12's layout with them (R17).
-- Sign-off's rtl findings are analysed (R16). Synthesis now keeps the RTL's
-  registers; the 430 that remain are a fault of the check (tool row).
+  2.61% on R12's layout with them (R17) and on R18.
+- Sign-off's rtl findings are analysed (R16). Synthesis keeps the RTL's
+  registers; the 430 that remain are a fault of the check (tool row), and
+  so are the 11 SRAM clock pins below copied clock gates, for which the own
+  check gate_copies stands in.
 - Sign-off times every scan hop in shift mode (R19); an own check
   (shift_hops) holds an own session to the same count.
 - Four-state simulation with a streamed packet, the crossing-order runs
@@ -104,28 +125,23 @@ Closed since R12:
 
 Open (each miss stands in signoff/pending):
 
-- Detailed routing of R18 leaves 71 violations. 68 are shorts or spacing
-  between signal wires and the four-cut rail via stacks in the corridor's
-  north channel (x 150 to 160 µm, y 140 to 150 µm), where the grid's
-  registers, the macros' channel pins, the uplink bus and a wall of stack
-  pads under every M9 strap meet. The next build thins those stacks there.
-- The ECO's routing step crashed in R18: the detailed router reported
-  broken connectivity on nets such as ul_out_data[248] and net7014 and
-  stopped (a full and an incremental global route before it both failed), so
-  `make signoff` stops there until it is fixed. The ECO's repairs closed
-  setup and hold on its own extraction (table above), and sign-off of the
-  database before the ECO misses by at most 7.4 ps.
-- Slew over Liberty's limit at the uplink stages (788 pins at SS, 29 at FF
-  in R18 before the ECO).
-- The rtl check pairs neither the registers that synthesis merges (tool
-  row) nor, it seems, the copied clock gates in front of 11 SRAM clock pins
-  (not yet analysed).
-- Clock insertion at SS is over the specification's 350 and 420 ps (R18
-  estimate 448.8 and 475.7 ps). Taps of regions in the macro rows are
-  legalized into the nearest channel, up to 75 µm from their roots, and
-  the regions they reach last set the padding of every other region.
+- No build since R18 has been routed to the end or signed off. R22 was in
+  detailed routing, without a pass limit, when this revision was
+  committed; its counts are in runs/r22_uplink_gates_in_fence.rst. R18's
+  sign-off figures (before its ECO) remain the latest: setup -7.4 ps, hold
+  at most 5.7 ps short, 71 routing violations, 2 lvs shorts, slew at the
+  uplink stages.
+- The ECO stage has not yet run on a route of the current floorplan, and
+  R21's database was not finished (its legalization left five resized
+  cells overlapping, since fixed and checked on the setup step alone).
+- Clock insertion at SS is over the specification's 350 and 420 ps on
+  clk_core and clk_div2 (R22 estimate 430.7 and 434.8 ps; clk_div4 419.2
+  ps). Three tree structures have missed; the best figure and what limits
+  it stand in signoff/pending.
+- DR-16: u_fft.alive_q changes at shared clk_div4 edges in zero-delay
+  simulation; every silicon-order run passes, and the RTL is unchanged.
 - Hand-off (views, integration notes, release) has its first scripts and
-  draft; the committed views are R12's.
+  draft; the committed views and the integration notes' figures are R12's.
 - The cell count is 85,786 at synthesis against the plan's 50,000 (the
   specification's units table gives each unit's count and where the
   difference lies).
@@ -156,8 +172,8 @@ The flow stages are make targets, each writing a database under
 build/ilheus_ifft/: `synth`, `floorplan`, `pdn`, `place`, `cts` (port
 buffers, clock trees, setup repair at SS), `hold` (hold repair at FF, func
 then shift), `grt` (global route and setup repair), `route` (detailed
-route), `eco` (hold at FF in both modes, hold and setup at SS, routing of
-the touched nets), `final` (fill) and `gds` (KLayout stream). A stage reruns
+route), `eco` (hold at FF in both modes, slew, hold and setup at SS on the
+flow's own extraction, routing of the touched nets), `final` (fill) and `gds` (KLayout stream). A stage reruns
 when the content of its inputs changes. `THREADS` (default 8) and
 `DRT_END_ITER` (unset by default, so the detailed router runs to its own
 pass limit of 64; set only to cap a trial run) are part of the stages' inputs, so a run repeats exactly at the same values.
@@ -175,8 +191,10 @@ simulation with a streamed packet, insertion delay, skew and crossing skew
 at SS, TT and FF in both modes on the run's extracted parasitics, the SLVT
 share, the uplink's two stages, the SDC rule for the three synchronous
 clocks, the crossing-order simulation of the core-to-divided crossings,
-the shift-mode count of clocked registers and timed scan hops, and the
-abstract against the flat block in both modes at SS and FF. The table of
+the shift-mode count of clocked registers and timed scan hops, the
+clock-gate copies against their RTL gate (standing in for sign-off's rtl
+item on the SRAM clock pins), and the abstract against the flat block in
+both modes at SS and FF. The table of
 results is build/signoff/own_checks.txt, and an own check that misses stands
 in signoff/pending under its name. `make own-checks-selftest` shows every
 own check failing on a broken input. `make routed-image` draws

@@ -236,11 +236,11 @@ the clock tree. A dash means the stage was not reached.
      - r21_eco_on_r18.rst
    * - R22
      - afee378
-     - detailed routing, running at commit time
+     - detailed routing, ended by the session's stop after pass 21
      - -1.1 (global route)
      - -5.2 (global route)
      - +12.2 func, +15.0 shift at FF (placement parasitics)
      - 0 (122 gcells over 80%)
-     - see record
+     - 31 after pass 21
      - 86,397 (placement)
      - r22_uplink_gates_in_fence.rst

@@ -53,5 +53,21 @@ change's session.
 3 Detailed routing
 ==================
 
-Started at 04:22 on the day of the run; its counts follow below as far as
-they came.
+The router ran without a pass limit and was still running when this record
+was committed; the session's stop ended it, so R22 has no routed database.
+Its counts after passes 0 to 21 were:
+
+::
+
+   R22:  40412 11277 10634 1033 448 312 292 252 246 211 107 74 50 50
+         35 35 34 34 33 33 31 31
+   R18:  40910 12636 11648 1534 640 469 382 333 264 237 222 199 192 171
+         169 136 133 549 221 200 117 109
+
+After pass 20 all 31 were M3 shorts (23) and spacing (8) between a signal
+wire and a VDD or VSS rail stack, and 27 of them lay in x 150 to 160 µm, y
+100 to 120 µm, on the west half of the uplink fence, where the four-cut
+stacks under each M9 strap meet the fence's 770 cells and the bus's wires
+into them. After pass 10 that window held 93 of 107. The next step is to
+thin the rail stacks over the fence alone (two cuts a level there), with
+the drop checked by sign-off's ir check, and to route R22 to the end.

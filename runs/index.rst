@@ -236,11 +236,11 @@ the clock tree. A dash means the stage was not reached.
      - r21_eco_on_r18.rst
    * - R22
      - afee378
-     - detailed routing, ended by the session's stop after pass 21
+     - detailed routing, ended by the session's stop after pass 31
      - -1.1 (global route)
      - -5.2 (global route)
      - +12.2 func, +15.0 shift at FF (placement parasitics)
      - 0 (122 gcells over 80%)
-     - 31 after pass 21
+     - 19 after pass 31
      - 86,397 (placement)
      - r22_uplink_gates_in_fence.rst

@@ -55,14 +55,15 @@ change's session.
 
 The router ran without a pass limit and was still running when this record
 was committed; the session's stop ended it, so R22 has no routed database.
-Its counts after passes 0 to 21 were:
+Its counts after passes 0 to 31 were:
 
 ::
 
    R22:  40412 11277 10634 1033 448 312 292 252 246 211 107 74 50 50
-         35 35 34 34 33 33 31 31
+         35 35 34 34 33 33 31 31 28 25 25 26 26 21 21 19 19 19
    R18:  40910 12636 11648 1534 640 469 382 333 264 237 222 199 192 171
-         169 136 133 549 221 200 117 109
+         169 136 133 549 221 200 117 109 102 97 96 100 94 93 93 72 71
+         (R18 stopped after pass 30)
 
 After pass 20 all 31 were M3 shorts (23) and spacing (8) between a signal
 wire and a VDD or VSS rail stack, and 27 of them lay in x 150 to 160 µm, y

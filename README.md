@@ -27,7 +27,7 @@ build/ilheus_ifft/6_eco.odb final gds` from a copy of 6_route.odb. Runs R20
 to R22 moved the grid macros next to their read partners (DR-17) and the
 uplink's inter-stage gates into its fence, and R21 ran the repaired ECO
 stage on R18's route; R22 is the current build, and its detailed routing
-was ended by the session's stop after pass 21. No build since R18 has
+was ended by the session's stop after pass 31. No build since R18 has
 reached a sign-off run.
 
 | Target | Specification | Measured | Run | Commit |
@@ -46,7 +46,7 @@ reached a sign-off run.
 | Setup at placement, SS, ideal clocks | WNS no worse than -47 ps | -0.2 ps | `make place`, R22 | afee378 |
 | Scan chains | 16, by clock group | 16 (516 to 880 flops, 13,114 in all), flush of the placed netlist passes | `make checks`, R22 | afee378 |
 | Global route | no overflow, timing nearly met | 0 overflow, -1.1 ps at SS after repair, 122 gcells over 80% of their tracks (R18: 308, R12: 995) | `make grt`, R22 | afee378 |
-| Detailed routing | no violation | R22: 31 after pass 21, no pass limit, ended by the session's stop (R18: 109 after pass 21, 71 after 31; R12: 4,974 after 5) | `make route`, R22 | afee378 |
+| Detailed routing | no violation | R22: 19 after pass 31, no pass limit, ended by the session's stop (R18: 71 after pass 30; R12: 4,974 after 5) | `make route`, R22 | afee378 |
 | Timing on the flow's extraction | not negative | R18 before the ECO: setup -7.4 ps at SS; hold -5.7 ps at SS, -5.3 ps func and -24.0 ps shift at FF; after the whole ECO stage on R18's route (R21): setup +4.9 ps, hold +11.3 ps at SS, 2 routing violations left | `make eco`, R21 on R18's route | 45c94e5 |
 | clk_core insertion, SS | at most 350 ps | 430.7 ps (estimate, placement parasitics; R18 448.8 ps); R12 on sign-off parasitics 518.7 ps; three tree structures miss (signoff/pending) | `make cts`, R22 | afee378 |
 | clk_div2 / clk_div4 insertion, SS | at most 420 ps | 434.8 / 419.2 ps (estimate, placement parasitics; R18 469.0 / 475.7 ps) | `make cts`, R22 | afee378 |
@@ -126,9 +126,10 @@ Closed since R12:
 Open (each miss stands in signoff/pending):
 
 - No build since R18 has been routed to the end or signed off. R22's
-  detailed routing, without a pass limit, had 31 violations after pass 21
-  (R18: 109 at that pass) when the session's stop ended it, all M3 signal
-  wires against rail via stacks on the west half of the uplink fence
+  detailed routing, without a pass limit, had 19 violations after pass 31
+  (R18: 71 after pass 30) when the session's stop ended it; after pass 20
+  all were M3 signal wires against rail via stacks, most on the west half
+  of the uplink fence
   (runs/r22_uplink_gates_in_fence.rst). R18's sign-off figures (before its
   ECO) remain the latest: setup -7.4 ps, hold at most 5.7 ps short, 71
   routing violations, 2 lvs shorts, slew at the uplink stages.

@@ -123,6 +123,54 @@ foreach fence $fences {
 }
 
 # ------------------------------------------------------------------------------
+# Uplink fence spread
+# ------------------------------------------------------------------------------
+
+# Clamping keeps the solver's x, and the solver had put the uplink members
+# within x 142 to 166 um of the 50 um wide fence. R22 legalized them there at
+# 80 to 100% of each 2 um column, with x 132 to 138 and 168 to 178 um empty,
+# and the router's last violations lay at x 150 to 160 um, M3 wires forced
+# past the rail stacks between the packed flops. The members are spread over
+# the whole fence, each axis by rank, so that the solver's order is kept and
+# the fence fills evenly (770 cells at about 37% of its area): x by the
+# running width of the cells in x order, y by the rank in y.
+proc spread_members {members x0 y0 x1 y1} {
+  set cells {}
+  set total 0
+  foreach member $members {
+    set inst [$::block findInst $member]
+    set master [$inst getMaster]
+    lassign [$inst getLocation] x y
+    lappend cells [list $inst $x $y [$master getWidth] [$master getHeight]]
+    incr total [$master getWidth]
+  }
+  set count [llength $cells]
+  set span_x [expr {$x1 - $x0}]
+  set span_y [expr {$y1 - $y0}]
+  set targets [dict create]
+  set running 0
+  foreach cell [lsort -integer -index 1 $cells] {
+    lassign $cell inst x y w h
+    set cx [expr {$x0 + ($running + $w / 2.0) / $total * $span_x - $w / 2.0}]
+    dict set targets $inst [expr {round(min(max($cx, $x0), $x1 - $w))}]
+    incr running $w
+  }
+  set rank 0
+  foreach cell [lsort -integer -index 2 $cells] {
+    lassign $cell inst x y w h
+    set cy [expr {$y0 + ($rank + 0.5) / $count * $span_y - $h / 2.0}]
+    $inst setLocation [dict get $targets $inst] [expr {round(min(max($cy, $y0), $y1 - $h))}]
+    incr rank
+  }
+  puts "Members spread over the fence: $count"
+}
+
+if {$uplink_index >= 0} {
+  lassign [lindex $fences $uplink_index] name x0 y0 x1 y1 members
+  spread_members $members $x0 $y0 $x1 $y1
+}
+
+# ------------------------------------------------------------------------------
 # Cells that serve the fences' members
 # ------------------------------------------------------------------------------
 

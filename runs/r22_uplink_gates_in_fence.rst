@@ -72,3 +72,24 @@ stacks under each M9 strap meet the fence's 770 cells and the bus's wires
 into them. After pass 10 that window held 93 of 107. The next step is to
 thin the rail stacks over the fence alone (two cuts a level there), with
 the drop checked by sign-off's ir check, and to route R22 to the end.
+
+4 Second routing and the cause
+==============================
+
+In the next session the build directory had survived, and ``make route``
+started again from R22's global route at 8 threads. Its counts after passes
+0 to 15 were the same as the first routing's, figure for figure (40412 ...
+35 35), so the router repeats at a fixed thread count.
+
+Meanwhile the cells over the uplink fence (x 132.04 to 181.98 µm, y 104.08
+to 114.89 µm) were counted in 2 µm columns on R22's global-route database.
+The fence's 770 members filled x 142 to 166 µm at 48 to 104% of each
+column's area (97% at x 152 to 154 µm, where 45 of the inter-stage
+inverters stood in one column), while x 132 to 138 µm and 168 to 178 µm
+held no cell. The last violations of the first routing (x 150.6 to 151.0
+µm, y 108.5 to 113.4 µm) were M3 wires of those flops' scan and scan-enable
+nets run along a VSS rail stack column between packed flops. The cause was
+the placement, not the rail stacks: placement kept each member's x from the
+solver and only clamped it into the fence. The planned thinning of the rail
+stacks was not made; R23 spreads the members instead, and this routing was
+stopped after pass 15 in its favour.

@@ -62,3 +62,24 @@ Run         Overflow  Setup after repair  Over 80%    Worst gcell
 R22         0         -1.1 ps             122         133.8%
 R23         0         -3.0 ps             36          133.8%
 ==========  ========  ==================  ==========  ==============
+
+4 Detailed routing
+==================
+
+The router ran without a pass limit at 8 threads and stopped at its own
+limit after 55 minutes, with 2 violations and no antenna violation; 641,434
+µm of wire and 1,010,043 vias. The counts that it printed after each pass
+were:
+
+::
+
+   R23:  38868 10453 9417 532 59 36 36 5 4 4 4 3 3 3 3 3 7 3 3 3 3 3 3
+         4 4 3 3 3 3 3 3 3 3 3 3 3 3 3 3 3 2 2 2 2 3 2 2 2 2 5 2 2 2
+   R22:  40412 11277 10634 1033 448 312 292 252 246 211 107 74 50 50 35
+         35 34 34 33 33 31 31 28 25 25 26 26 21 21 19 19 19 (stopped)
+
+After pass 5 its 36 violations were spread over the die, all M3 wires
+against VDD or VSS rail stacks, none on the uplink fence. The last 2 are M3
+spacing between a VSS rail stack and a scan-enable buffer's net: net1836 at
+(91.26, 119.90) µm and net1958 at (48.10, 12.39) µm. The ECO stage routes
+again from this database.

@@ -6,7 +6,7 @@ source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/corners.tcl
 
 # Steps in order: hold in func and in shift at FF, hold, slew and setup in
-# func at SS, then the routing of every net that the repairs touched. Each
+# func at SS, then the routing of every net from the guides. Each
 # repair step reads its corner's libraries alone, as sign-off does.
 #
 # Extraction runs in a session of its own (ECO_STEP extract), which writes
@@ -20,13 +20,10 @@ set steps {
   setup      {6_3_eco_hold_shift.odb 6_4_eco_setup.odb      slow func}
   route      {6_4_eco_setup.odb      6_eco.odb              slow func}
   extract    {{}                     {}                     slow func}
-  release    {{}                     {}                     slow func}
 }
 lassign [dict get $steps $step] input output corner mode
-if {$step in {extract release}} {
+if {$step eq "extract"} {
   set input $::env(ECO_INPUT)
-} elseif {$step eq "route" && [info exists ::env(ECO_ROUTE_INPUT)]} {
-  set input $::env(ECO_ROUTE_INPUT)
 }
 
 if {$corner eq "fast"} {
@@ -151,43 +148,6 @@ if {$step eq "extract"} {
   exit 0
 }
 
-# ------------------------------------------------------------------------------
-# Release of the nets that the router named
-# ------------------------------------------------------------------------------
-
-# After a failed routing pass the nets that the router named (a pin it
-# could not reach, a connection it found broken) lose their wires too, as
-# the closing help advises, and the routing runs again from ECO_OUTPUT.
-if {$step eq "release"} {
-  set handle [open $::env(ECO_NETS)]
-  set names [split [string trim [read $handle]] \n]
-  close $handle
-  set released 0
-  set unknown 0
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      incr unknown
-      continue
-    }
-    if {[$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr released
-    }
-  }
-  puts "Released the wires of $released of [llength $names] named nets ($unknown names not in the database)"
-  if {$released == 0} {
-    puts "Error: no named net had wires to release"
-    exit 1
-  }
-  write_db $build_dir/$::env(ECO_OUTPUT)
-  exit 0
-}
-
 set handle [open $report_dir/6_eco_$step.rpt w]
 puts $handle "# 6_eco $step, $mode mode, [dict get {fast FF slow SS} $corner], extracted parasitics"
 puts $handle ""
@@ -245,14 +205,23 @@ if {$step ne "route"} {
 # Routing
 # ------------------------------------------------------------------------------
 
-# The router starts from every net's wires, with the guides of the first
-# routing, and routes the released nets from the guides that the repair
-# steps' incremental global route left in the database. The router's first
-# pass still reworks every region (on R18's database it ended with 7,191
-# violations, and with 5,567 after a global route of every net).
+# Every net is routed again from the guides: those of the first routing,
+# and for the nets that the repair steps touched, those of their incremental
+# global route, which the database holds. Keeping the other nets' wires saved
+# nothing: the router's first pass reworks every region all the same (on
+# R18's database 7,191 violations after it, 5,567 with every net routed
+# again), and on R23's database it stopped in that pass on a flop whose
+# cells and nets the ECO had not touched (DRT-1231, no access point for
+# u_loader.g_pending[2].entry_q[27] D) where the first routing had reached
+# it.
 set unrouted 0
 foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     incr unrouted
   }
 }
@@ -262,6 +231,7 @@ if {![grt::have_routes]} {
 }
 detailed_route -output_drc $report_dir/6_eco_drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]
+check_antennas -report_file $report_dir/6_eco_antennas.rpt
 
 puts $handle [format "%-28s %12d" nets_routed_again $unrouted]
 puts $handle [format "%-28s %12d" drc_violations $violations]

@@ -6,7 +6,7 @@
 
 eco: $(BUILD)/6_eco.odb
 
-ECO_FILES := flow/eco.tcl scripts/eco_route.sh scripts/eco_router_nets.py flow/corners.tcl $(COMMON_FILES) constraints/func.sdc constraints/shift.sdc
+ECO_FILES := flow/eco.tcl scripts/eco_route.sh flow/corners.tcl $(COMMON_FILES) constraints/func.sdc constraints/shift.sdc
 
 # ------------------------------------------------------------------------------
 # Input stamps
@@ -43,7 +43,7 @@ $(eval $(call eco_step,6_2_eco_hold_func,hold_func,6_route.odb))
 $(eval $(call eco_step,6_3_eco_hold_shift,hold_shift,6_2_eco_hold_func.odb))
 $(eval $(call eco_step,6_4_eco_setup,setup,6_3_eco_hold_shift.odb))
 
-# Routing of the released nets, then the extraction that the views and the
+# Routing of every net again, then the extraction that the views and the
 # report of the routed ECO use.
 $(BUILD)/6_eco.odb: $(BUILD)/6_eco.stamp | $(REPORTS) $(LOGS)
 	@echo "eco        route"

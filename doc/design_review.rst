@@ -274,8 +274,11 @@ The findings, their fixes and the tests that cover them are listed below.
        channel: G0/G4, G1/G5, G2/G6 and G3/G7, and the uplink corridor runs
        over G2 and G6 (flow/floorplan.tcl). The plan's names and the
        corridor's place are kept.
-     - ``make grt`` congestion map and detailed routing of R20
-     - planned: R20 running
+     - ``make grt`` congestion map (R20, R22, R23) and detailed routing
+       (R23)
+     - passed: R20's global route cleared the channel (218 gcells over 80%
+       of their tracks, R18 308), and R23's detailed routing stopped with 2
+       violations, neither in the channel (commit 5866020)
 
 =============
 2 Bench runs

@@ -236,7 +236,8 @@ the clock tree. A dash means the stage was not reached.
      - r21_eco_on_r18.rst
    * - R22
      - afee378
-     - detailed routing, ended by the session's stop after pass 31
+     - detailed routing, ended by the session's stop after pass 31; routed
+       again to pass 15 with the same counts, stopped for R23
      - -1.1 (global route)
      - -5.2 (global route)
      - +12.2 func, +15.0 shift at FF (placement parasitics)
@@ -244,3 +245,13 @@ the clock tree. A dash means the stage was not reached.
      - 19 after pass 31
      - 86,397 (placement)
      - r22_uplink_gates_in_fence.rst
+   * - R23
+     - 5866020 (placement), 95d5ed4 (ECO), f4b5ec7 (rechecks)
+     - whole sign-off run after the ECO: SIGNOFF FAIL, 22 checks pass
+     - +1.1 (sign-off, SS, func)
+     - 0
+     - -3.9 func, -0.7 shift at FF (sign-off)
+     - 0 (36 gcells over 80%)
+     - 2 after the first routing, 1 after the ECO's
+     - 98,281 (sign-off)
+     - r23_uplink_fence_spread.rst

@@ -83,3 +83,92 @@ against VDD or VSS rail stacks, none on the uplink fence. The last 2 are M3
 spacing between a VSS rail stack and a scan-enable buffer's net: net1836 at
 (91.26, 119.90) µm and net1958 at (48.10, 12.39) µm. The ECO stage routes
 again from this database.
+
+5 ECO stage
+===========
+
+The repair steps read their inputs on the flow's own extraction:
+
+==================  ===================  ==================  ====================
+Step                Worst before (ps)    Worst after (ps)    Cells
+==================  ===================  ==================  ====================
+hold, func, FF      hold -13.4           hold +5.1           9 hold buffers
+hold, shift, FF     hold -54.7           hold +5.3           18 hold buffers
+setup, func, SS     setup -5.8, hold     setup +0.2, hold    31 buffers on 15
+                    -8.1                 +5.5                nets, 15 hold
+                                                             buffers, 4 resized
+==================  ===================  ==================  ====================
+
+The routing step first kept every untouched net's wires. The router
+stopped in its first pass: ``[ERROR DRT-1231] Pin
+u_loader.g_pending\[2\].entry_q\[27\]$_DFF_P_/D does not have access
+point``. The flop, its neighbours and its four nets were as in the first
+routing, which had reached that pin, and the retry of the time (release the
+nets that the router names) found no net named in the message. Since the
+router's first pass reworks every region anyway, the routing step now
+removes every signal and clock net's wires and routes all 100,890 nets from
+the guides that the database holds (commit 95d5ed4). It ran in 83 minutes
+at 8 threads and stopped at the router's limit with 1 violation:
+
+::
+
+   38751 10435 9285 593 72 45 43 42 42 11 11 8 8 8 8 8 7 5 5 5 3 3 3 3 3
+   2 2 2 2 2 2 2 2 2 2 2 2 2 2 2 1 1 1 1 1 1 1 1 1 1 1 1 1
+
+The last one is the first routing's net1836 violation again: M3 spacing
+between a VSS rail stack and the scan-enable net at (91.26, 119.90) µm,
+where the SE pin of u_loader.g_pending[4].entry_q[96] (x 90.396 to 91.746
+µm, on the row at y = 119.88 µm) lies under the stack column of an M9
+strap. It stands at the same place in both routings, so it comes from the
+flop's place, not from the router's order; moving the flop off the stack
+column and routing its nets again is the next step. The flow's extraction
+of the result read +1.1 ps of setup and +5.1 ps of hold at SS in func.
+
+6 Sign-off
+==========
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` (made with ``-o
+build/ilheus_ifft/6_4_eco_setup.odb`` so that the repair steps were not run
+again for the routing step's change; the views' sub-make ran them again all
+the same, and they gave the same database, so the routing was not redone)
+finished the ECO's database (fill, GDS), built the views and ran the whole
+``signoff run`` with ``--record`` (runs/signoff.csv). Its verdict: SIGNOFF
+FAIL, 22 checks passed.
+
+============  ==========================================================
+Check         Result
+============  ==========================================================
+slack         setup passes at SS (+1.1 ps func, +639.4 ps shift); hold at
+              SS +5.1 ps func, +8.4 ps shift; at FF -3.9 ps func (5 of
+              27,905 endpoints), -0.7 ps shift (3), all at
+              u_grid.sram_wdata_q[94] to u_sram_g5 wd_in[94]; the pending
+              row for setup had nothing under it
+routing       1 violation, M3 spacing, VSS and net1836 at (91.269, 119.904)
+              µm
+lvs           passes but for the pending row of the R18 shorts, which had
+              nothing under it
+drc           passes (0 markers outside the stock rules)
+ir            passes, 2.61% (18.3 mV)
+electrical    slew: 3 pins over at SS (worst clkbuf_clk_ring_free_11/A
+              346.5 ps against 320 ps), 1 at TT and FF, both modes
+crossings     shift: the three reset ports unlisted (the entries named func
+              only)
+rebuilt       the committed views were R12's
+rtl           the two tool rows, unchanged (429 registers, 11 SRAM clock
+              pins)
+clocks, sdc,  pass
+constrained,
+exceptions,
+macros, power
+============  ==========================================================
+
+The reset entries now hold in both modes and the views are refreshed from
+this build (f4b5ec7). ``signoff run --only crossings,rebuilt --out
+build/signoff/recheck`` on the same build: crossings 10 of 10, rebuilt 6 of
+7 items, the seventh being the pending row that nothing failed under, since
+removed. The whole run has not been repeated with these changes.
+
+The sign-off figures: 98,281 placed cells, 55.7% utilization, 641,592 µm of
+wire and 1,010,790 vias, 183.8 mW on the workload (typical macro views),
+mean clock arrival at SS 356.0 ps on clk_core, 379.8 ps on clk_div2 and
+365.9 ps on clk_div4.

@@ -15,20 +15,22 @@ level, `ilheus_ifft`, in ASAP7 at 1.0625 GHz with 22 SRAM macros and five
 clocks, and is taken from SystemVerilog to GDS by the project's own Yosys and
 OpenROAD scripts.
 
-![Routed design, run R18, before the ECO](doc/figures/routed.png)
+![Routed design, run R23, after the ECO](doc/figures/routed.png)
 
 The design is **not signed off**. The table below gives each target with the
 figure measured so far, the run that gave it and the commit it ran on. Run
-R18 is the first full build with the closure changes (fixed outline, fence
-blockage in placement, rebuilt clock trees, hold in both modes, register-file
-supply grid, synthesis that keeps the RTL's registers). Its sign-off figures
-come from the routed database before the ECO, finished with `make -o
-build/ilheus_ifft/6_eco.odb final gds` from a copy of 6_route.odb. Runs R20
-to R22 moved the grid macros next to their read partners (DR-17) and the
-uplink's inter-stage gates into its fence, and R21 ran the repaired ECO
-stage on R18's route; R22 is the current build, and its detailed routing
-was ended by the session's stop after pass 31. No build since R18 has
-reached a sign-off run.
+R23 is the first build since R18 that was routed to the end and taken
+through the whole sign-off run: `make signoff` at 8 threads on commit
+95d5ed4 (placement change 5866020, ECO routing 95d5ed4), ECO stage
+included. Its sign-off run gave SIGNOFF
+FAIL with 22 checks passed. Two of the failures were pending rows that
+nothing failed under any more (setup at SS, lvs shorts), since removed; the
+shift-mode crossings item found the three reset ports unlisted, and the
+committed views were R12's. After the fix and the refresh (f4b5ec7), `signoff run
+--only crossings,rebuilt` on the same build passed both. What stays
+open: 1 router violation, hold at FF short by 3.9 ps (func) and 0.7 ps
+(shift) on one SRAM write-data path, 3 pins over the slew limit, and the two
+tool rows of the rtl check (runs/r23_uplink_fence_spread.rst).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -40,25 +42,25 @@ reached a sign-off run.
 | Line and branch coverage | at least 90% | 98.7% / 98.0% | `signoff run --only coverage` | 70078e4 |
 | Cells at synthesis | about 50,000 | 85,786 at IFFT_WIDTH 14 | `make synth`, R16 | f7c7532 |
 | IFFT_WIDTH | 14 to 16 | 14 (86,546 / 88,717 / 91,212 cells at 14 / 15 / 16 before f7c7532) | `make synth`, R02 | 5ab9ec9 |
-| Outline (die_area_um2) | 71,900 to 71,930 µm² | 71,916 µm², 328.428 x 218.970 µm, fixed | `make floorplan`, R22 | afee378 |
-| Starting utilization | 52% | 51.75% | floorplan check, R22 | afee378 |
+| Outline (die_area_um2) | 71,900 to 71,930 µm² | 71,915.9 µm², 328.428 x 218.970 µm, fixed | `signoff run`, R23 | 95d5ed4 |
+| Starting utilization | 52% | 51.75% (55.7% placed, sign-off) | floorplan check, R22; `signoff run`, R23 | afee378; 95d5ed4 |
 | Aspect ratio | 1.5:1, wide east-west | 1.500 | floorplan check, R22 | afee378 |
-| Setup at placement, SS, ideal clocks | WNS no worse than -47 ps | -0.2 ps | `make place`, R22 | afee378 |
+| Setup at placement, SS, ideal clocks | WNS no worse than -47 ps | -0.2 ps | `make place`, R23 | 5866020 |
 | Scan chains | 16, by clock group | 16 (516 to 880 flops, 13,114 in all), flush of the placed netlist passes | `make checks`, R22 | afee378 |
-| Global route | no overflow, timing nearly met | 0 overflow, -1.1 ps at SS after repair, 122 gcells over 80% of their tracks (R18: 308, R12: 995) | `make grt`, R22 | afee378 |
-| Detailed routing | no violation | R22: 19 after pass 31, no pass limit, ended by the session's stop (R18: 71 after pass 30; R12: 4,974 after 5) | `make route`, R22 | afee378 |
-| Timing on the flow's extraction | not negative | R18 before the ECO: setup -7.4 ps at SS; hold -5.7 ps at SS, -5.3 ps func and -24.0 ps shift at FF; after the whole ECO stage on R18's route (R21): setup +4.9 ps, hold +11.3 ps at SS, 2 routing violations left | `make eco`, R21 on R18's route | 45c94e5 |
+| Global route | no overflow, timing nearly met | 0 overflow, -3.0 ps at SS after repair, 36 gcells over 80% of their tracks (R22: 122, R18: 308, R12: 995) | `make grt`, R23 | 5866020 |
+| Detailed routing | no violation | 1 after the ECO's routing (router's limit, no pass limit; first routing 2), M3 spacing at a rail stack over a flop's SE pin; R22 19 after pass 31, R18 71, R12 4,974 | `signoff run` routing, R23 | 95d5ed4 |
+| Timing on the flow's extraction | not negative | after the ECO: setup +1.1 ps, hold +5.1 ps at SS in func; repair steps at FF read hold +5.1 ps func, +5.3 ps shift | `make eco`, R23 | 95d5ed4 |
 | clk_core insertion, SS | at most 350 ps | 430.7 ps (estimate, placement parasitics; R18 448.8 ps); R12 on sign-off parasitics 518.7 ps; three tree structures miss (signoff/pending) | `make cts`, R22 | afee378 |
 | clk_div2 / clk_div4 insertion, SS | at most 420 ps | 434.8 / 419.2 ps (estimate, placement parasitics; R18 469.0 / 475.7 ps) | `make cts`, R22 | afee378 |
 | Skew in a domain, SS | at most 80 ps | 45.6 / 14.6 / 26.8 ps on clk_core / clk_div2 / clk_div4 (estimate, placement parasitics); R12 98.0 ps on clk_core | `make cts`, R22 | afee378 |
 | Crossing skew, SS | at most 80 ps | R12 on sign-off parasitics: 88.8 ps grid, 39.5 ps serializer | own clock check, R12 | 2bd38c3 |
-| Setup, sign-off, SS | not negative | -7.4 ps, 3 endpoints, before the ECO (estimate); R12 -22.4 ps | `signoff run`, R18 before the ECO | 5e12291 |
-| Hold, sign-off | not negative | before the ECO: func -5.7 ps at SS, -4.2 ps at FF; shift -3.0 ps at SS, -4.2 ps at FF, at most 6 endpoints each (estimate); R12 shift -56.2 ps on 848 | `signoff run`, R18 before the ECO | 5e12291 |
-| Static IR drop | at most 3% a rail | 2.61% VDD (18.3 mV at u_fft.u_sram_d6), 1.50% VSS, ir check passes; R12 7.93% / 5.48% | `signoff run`, R18 before the ECO | 5e12291 |
+| Setup, sign-off, SS | not negative | +1.1 ps (func; shift +639.4 ps) (estimate); R18 -7.4 ps, R12 -22.4 ps | `signoff run`, R23 | 95d5ed4 |
+| Hold, sign-off | not negative | func +5.1 ps at SS, -3.9 ps at FF (5 endpoints); shift +8.4 ps at SS, -0.7 ps at FF (3 endpoints), all at u_sram_g5 wd_in[94] (estimate); R12 shift -56.2 ps on 848 | `signoff run`, R23 | 95d5ed4 |
+| Static IR drop | at most 3% a rail | 2.61% (18.3 mV), ir check passes; R12 7.93% / 5.48% | `signoff run`, R23 | 95d5ed4 |
 | SLVT share of cells | at most 32% | 8.5% at placement (R22); 10.14% in the final layout of R12 | `make place`, R22 | afee378 |
 | Uplink stages | exactly two | 257 of 257 bits (R12) | own check, R12 | 2bd38c3 |
-| Power, workload | recorded | 185.1 mW (estimate, typical macro views) | `signoff run`, R12 | 2bd38c3 |
-| Whole sign-off run | SIGNOFF PASS | before the ECO: SIGNOFF FAIL, 20 checks pass; open: rtl, routing, lvs, slack, electrical; failed: ir, drc and clocks only on obsolete pending rows (since removed) and record (the figures differ from runs/signoff.csv of R12, not yet recorded again) | `signoff run`, R18 before the ECO | 5e12291 |
+| Power, workload | recorded | 183.8 mW (estimate, typical macro views; R12 185.1 mW) | `signoff run`, R23 | 95d5ed4 |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL, 22 checks pass; failed: crossings (fixed, rechecked), lvs and setup only on obsolete pending rows (removed), hold at FF; open: rtl (tool rows), routing (1), electrical (3 slew pins), rebuilt (refreshed, rechecked) | `make signoff`, R23 | 95d5ed4 |
 
 Timing figures rest on the typical-only fakeram views, which the
 constraints derate by 10%, so every figure from the clock tree on is an
@@ -98,6 +100,19 @@ Closed since R12:
   join the uplink fence, and other cells that serve fence members follow
   them before legalization (R20, R22). R22's global route has 122 gcells
   over 80% of their tracks against R18's 308.
+- The uplink fence's members had been packed into half of the fence (R22:
+  80 to 104% of each 2 µm column over x 142 to 166 µm, a third of the fence
+  empty), where the router's last violations lay; placement now spreads
+  them over the whole fence by rank (R23: 32 to 56% a column, 36 gcells
+  over 80% against 122, 2 router violations after the first routing
+  against R22's 19 after pass 31).
+- The ECO stage ran through on a route of the current floorplan (R23): its
+  repairs, a routing of every net from the database's guides (the routing
+  that kept untouched wires stopped on a pin access error, DRT-1231), fill,
+  GDS, views and the whole sign-off run. Setup at SS now passes in
+  sign-off (+1.1 ps), the lvs shorts are gone, drc and ir pass.
+- The committed views are refreshed from R23 and sign-off's rebuilt check
+  passes on them.
 - The clock trees are rebuilt: clock gates copied to their own registers,
   four-way global trees from the entries with no buffer in the uplink
   corridor, delay only at early region roots, a buffer for the root cluster,
@@ -105,8 +120,8 @@ Closed since R12:
   die (R13, R18).
 - Hold is repaired in func and in shift (scan_mode at 1) in sessions of
   their own. The ECO stage (flow/eco.tcl) repairs hold at FF in both modes,
-  and slew, hold and setup at SS, on its own extraction, and routes the
-  touched nets. Its routing crashed in R18 because the extraction reordered
+  and slew, hold and setup at SS, on its own extraction, and routes every
+  net again from the database's guides (from R23). Its routing crashed in R18 because the extraction reordered
   the wires of the database that the step then wrote; extraction now runs in
   a session of its own, and on R18's route the whole stage ran through
   (R21: setup +4.9 ps, hold +11.3 ps at SS, 2 routing violations left).
@@ -125,25 +140,26 @@ Closed since R12:
 
 Open (each miss stands in signoff/pending):
 
-- No build since R18 has been routed to the end or signed off. R22's
-  detailed routing, without a pass limit, had 19 violations after pass 31
-  (R18: 71 after pass 30) when the session's stop ended it; after pass 20
-  all were M3 signal wires against rail via stacks, most on the west half
-  of the uplink fence
-  (runs/r22_uplink_gates_in_fence.rst). R18's sign-off figures (before its
-  ECO) remain the latest: setup -7.4 ps, hold at most 5.7 ps short, 71
-  routing violations, 2 lvs shorts, slew at the uplink stages.
-- The ECO stage has not yet run on a route of the current floorplan, and
-  R21's database was not finished (its legalization left five resized
-  cells overlapping, since fixed and checked on the setup step alone).
+- Routing: 1 violation after the ECO's routing, M3 spacing between a VSS
+  rail stack and the scan-enable net net1836, where the SE pin of
+  u_loader.g_pending[4].entry_q[96] lies under an M9 strap's stack column;
+  it stands at the same place after the first routing, so the flop is to be
+  moved off the column on the routed database.
+- Hold at FF: -3.9 ps (func, 5 endpoints) and -0.7 ps (shift, 3 endpoints),
+  all on u_grid.sram_wdata_q[94] to u_sram_g5 wd_in[94], where the ECO's
+  own extraction read +5.1 and +5.3 ps after repair.
+- Slew: 3 pins over 320 ps at SS (worst clkbuf_clk_ring_free_11/A 346.5
+  ps), 1 at TT and FF.
+- The crossings fix (reset ports listed in both modes) and the refreshed
+  views were checked with `--only crossings,rebuilt`, not with a whole run.
 - Clock insertion at SS is over the specification's 350 and 420 ps on
   clk_core and clk_div2 (R22 estimate 430.7 and 434.8 ps; clk_div4 419.2
   ps). Three tree structures have missed; the best figure and what limits
   it stand in signoff/pending.
 - DR-16: u_fft.alive_q changes at shared clk_div4 edges in zero-delay
   simulation; every silicon-order run passes, and the RTL is unchanged.
-- Hand-off (views, integration notes, release) has its first scripts and
-  draft; the committed views and the integration notes' figures are R12's.
+- Hand-off: the committed views are R23's; the integration notes' figures
+  are still R12's.
 - The cell count is 85,786 at synthesis against the plan's 50,000 (the
   specification's units table gives each unit's count and where the
   difference lies).
@@ -175,7 +191,7 @@ build/ilheus_ifft/: `synth`, `floorplan`, `pdn`, `place`, `cts` (port
 buffers, clock trees, setup repair at SS), `hold` (hold repair at FF, func
 then shift), `grt` (global route and setup repair), `route` (detailed
 route), `eco` (hold at FF in both modes, slew, hold and setup at SS on the
-flow's own extraction, routing of the touched nets), `final` (fill) and `gds` (KLayout stream). A stage reruns
+flow's own extraction, then every net routed again from the database's guides), `final` (fill) and `gds` (KLayout stream). A stage reruns
 when the content of its inputs changes. `THREADS` (default 8) and
 `DRT_END_ITER` (unset by default, so the detailed router runs to its own
 pass limit of 64; set only to cap a trial run) are part of the stages' inputs, so a run repeats exactly at the same values.

@@ -172,3 +172,25 @@ The sign-off figures: 98,281 placed cells, 55.7% utilization, 641,592 µm of
 wire and 1,010,790 vias, 183.8 mW on the workload (typical macro views),
 mean clock arrival at SS 356.0 ps on clk_core, 379.8 ps on clk_div2 and
 365.9 ps on clk_div4.
+
+7 Own checks
+============
+
+The own checks of ``make signoff`` on R23's final database, as far as they
+had run when this record was committed: floorplan (15 items), scan flush
+(16 chains) and the four-state reset simulation pass. The clock check on
+the sign-off run's parasitics:
+
+==========================  ==========  ==========  ==========  ==========
+Figure (ps)                 SS func     SS shift    TT          FF
+==========================  ==========  ==========  ==========  ==========
+clk_core insertion (350)    408.9       408.9       pass        pass
+clk_div2 insertion (420)    413.3       396.0       pass        pass
+clk_div4 insertion (420)    410.5       399.9       pass        pass
+clk_core skew (80)          53.1        53.1        pass        pass
+grid crossing skew (80)     28.3        38.9        pass        pass
+serializer crossing (80)    46.4        29.1        pass        pass
+==========================  ==========  ==========  ==========  ==========
+
+At TT and FF every figure passes in both modes. Only clk_core's insertion
+at SS misses, in both modes (R12: 518.7 ps).

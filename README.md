@@ -50,10 +50,10 @@ tool rows of the rtl check (runs/r23_uplink_fence_spread.rst).
 | Global route | no overflow, timing nearly met | 0 overflow, -3.0 ps at SS after repair, 36 gcells over 80% of their tracks (R22: 122, R18: 308, R12: 995) | `make grt`, R23 | 5866020 |
 | Detailed routing | no violation | 1 after the ECO's routing (router's limit, no pass limit; first routing 2), M3 spacing at a rail stack over a flop's SE pin; R22 19 after pass 31, R18 71, R12 4,974 | `signoff run` routing, R23 | 95d5ed4 |
 | Timing on the flow's extraction | not negative | after the ECO: setup +1.1 ps, hold +5.1 ps at SS in func; repair steps at FF read hold +5.1 ps func, +5.3 ps shift | `make eco`, R23 | 95d5ed4 |
-| clk_core insertion, SS | at most 350 ps | 430.7 ps (estimate, placement parasitics; R18 448.8 ps); R12 on sign-off parasitics 518.7 ps; three tree structures miss (signoff/pending) | `make cts`, R22 | afee378 |
-| clk_div2 / clk_div4 insertion, SS | at most 420 ps | 434.8 / 419.2 ps (estimate, placement parasitics; R18 469.0 / 475.7 ps) | `make cts`, R22 | afee378 |
-| Skew in a domain, SS | at most 80 ps | 45.6 / 14.6 / 26.8 ps on clk_core / clk_div2 / clk_div4 (estimate, placement parasitics); R12 98.0 ps on clk_core | `make cts`, R22 | afee378 |
-| Crossing skew, SS | at most 80 ps | R12 on sign-off parasitics: 88.8 ps grid, 39.5 ps serializer | own clock check, R12 | 2bd38c3 |
+| clk_core insertion, SS | at most 350 ps | 408.9 ps, both modes (sign-off parasitics; R22 estimate 430.7 ps, R12 518.7 ps); three tree structures miss (signoff/pending) | own clock check, R23 | 95d5ed4 |
+| clk_div2 / clk_div4 insertion, SS | at most 420 ps | 413.3 / 410.5 ps func, 396.0 / 399.9 ps shift (sign-off parasitics; R12 466.2 / 537.0 ps) | own clock check, R23 | 95d5ed4 |
+| Skew in a domain, SS | at most 80 ps | 53.1 / 25.4 / 45.5 ps on clk_core / clk_div2 / clk_div4 (sign-off parasitics); R12 98.0 ps on clk_core | own clock check, R23 | 95d5ed4 |
+| Crossing skew, SS | at most 80 ps | func 28.3 ps grid, 46.4 ps serializer; shift 38.9 / 29.1 ps (R12: 88.8 grid, 145.7 serializer in shift) | own clock check, R23 | 95d5ed4 |
 | Setup, sign-off, SS | not negative | +1.1 ps (func; shift +639.4 ps) (estimate); R18 -7.4 ps, R12 -22.4 ps | `signoff run`, R23 | 95d5ed4 |
 | Hold, sign-off | not negative | func +5.1 ps at SS, -3.9 ps at FF (5 endpoints); shift +8.4 ps at SS, -0.7 ps at FF (3 endpoints), all at u_sram_g5 wd_in[94] (estimate); R12 shift -56.2 ps on 848 | `signoff run`, R23 | 95d5ed4 |
 | Static IR drop | at most 3% a rail | 2.61% (18.3 mV), ir check passes; R12 7.93% / 5.48% | `signoff run`, R23 | 95d5ed4 |
@@ -152,10 +152,11 @@ Open (each miss stands in signoff/pending):
   ps), 1 at TT and FF.
 - The crossings fix (reset ports listed in both modes) and the refreshed
   views were checked with `--only crossings,rebuilt`, not with a whole run.
-- Clock insertion at SS is over the specification's 350 and 420 ps on
-  clk_core and clk_div2 (R22 estimate 430.7 and 434.8 ps; clk_div4 419.2
-  ps). Three tree structures have missed; the best figure and what limits
-  it stand in signoff/pending.
+- Clock insertion at SS is over the specification's 350 ps on clk_core
+  (R23 on sign-off parasitics: 408.9 ps in both modes); the divided clocks
+  (413.3 and 410.5 ps) and every skew and crossing skew at SS are within
+  their limits. Three tree structures have missed 350 ps; the best figure
+  and what limits it stand in signoff/pending.
 - DR-16: u_fft.alive_q changes at shared clk_div4 edges in zero-delay
   simulation; every silicon-order run passes, and the RTL is unchanged.
 - Hand-off: the committed views are R23's; the integration notes' figures

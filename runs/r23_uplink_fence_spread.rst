@@ -178,7 +178,15 @@ mean clock arrival at SS 356.0 ps on clk_core, 379.8 ps on clk_div2 and
 
 The own checks of ``make signoff`` on R23's final database, as far as they
 had run when this record was committed: floorplan (15 items), scan flush
-(16 chains) and the four-state reset simulation pass. The clock check on
+(16 chains), the four-state reset simulation, SLVT share (9.91% of 98,281
+cells), uplink stages (257 of 257 bits, 514 flops), the SDC clock rule,
+shift hops (13,145 register clock pins clocked, 13,098 hops and 32 chain
+ends timed for hold at FF), gate copies (158 copies with their gate's
+sources, 11 SRAM clock pins) and the abstract against the flat block in
+func at SS and FF (1,654 of 1,654 port checks within 8 ps) pass. The
+crossing-order check stays open on DR-16 as before: u_fft.alive_q changes
+at 15 shared clk_div4 edges in the zero-delay runs, and every
+silicon-order run passes. The shift-mode abstract checks had not finished. The clock check on
 the sign-off run's parasitics:
 
 ==========================  ==========  ==========  ==========  ==========

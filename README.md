@@ -57,8 +57,8 @@ tool rows of the rtl check (runs/r23_uplink_fence_spread.rst).
 | Setup, sign-off, SS | not negative | +1.1 ps (func; shift +639.4 ps) (estimate); R18 -7.4 ps, R12 -22.4 ps | `signoff run`, R23 | 95d5ed4 |
 | Hold, sign-off | not negative | func +5.1 ps at SS, -3.9 ps at FF (5 endpoints); shift +8.4 ps at SS, -0.7 ps at FF (3 endpoints), all at u_sram_g5 wd_in[94] (estimate); R12 shift -56.2 ps on 848 | `signoff run`, R23 | 95d5ed4 |
 | Static IR drop | at most 3% a rail | 2.61% (18.3 mV), ir check passes; R12 7.93% / 5.48% | `signoff run`, R23 | 95d5ed4 |
-| SLVT share of cells | at most 32% | 8.5% at placement (R22); 10.14% in the final layout of R12 | `make place`, R22 | afee378 |
-| Uplink stages | exactly two | 257 of 257 bits (R12) | own check, R12 | 2bd38c3 |
+| SLVT share of cells | at most 32% | 9.91% in the final layout (8.5% at placement) | own check, R23 | 95d5ed4 |
+| Uplink stages | exactly two | 257 of 257 bits, 514 flops | own check, R23 | 95d5ed4 |
 | Power, workload | recorded | 183.8 mW (estimate, typical macro views; R12 185.1 mW) | `signoff run`, R23 | 95d5ed4 |
 | Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL, 22 checks pass; failed: crossings (fixed, rechecked), lvs and setup only on obsolete pending rows (removed), hold at FF; open: rtl (tool rows), routing (1), electrical (3 slew pins), rebuilt (refreshed, rechecked) | `make signoff`, R23 | 95d5ed4 |
 
@@ -185,7 +185,8 @@ on a broken model, the flow through placement with scan stitching, the flow
 checks, the floorplan check and its failure on a broken database, the scan
 flush through all 16 chains and its failure on a swapped chain order, and
 `signoff run --early` on the placed database. From a clean clone with an
-empty HOME it took 31 min 29 s at 8 threads (commit 0bd0934).
+empty HOME it took 35 min 37 s at 8 threads (commit f4b5ec7, beside
+the own checks of R23).
 
 The flow stages are make targets, each writing a database under
 build/ilheus_ifft/: `synth`, `floorplan`, `pdn`, `place`, `cts` (port

@@ -257,7 +257,27 @@ module ifft_fft #(
     end
   end
 
-  assign fft_busy = |alive_q;
+  // While a segment is in the pipeline, the twiddle RAM (u_twiddle_w4096)
+  // takes no new table. The grid's flush timer reads the same state in
+  // clk_div4 (u_grid.fft_busy_q) through fft_busy_q, which is written only
+  // at the edge that ends core_phase 0 and so never at a shared clk_div4
+  // edge, the edge that ends core_phase 3 (DR-16: alive_q changed there, and
+  // a zero-delay simulation gave the clk_div4 register the new value where
+  // silicon gives the old).
+  logic fft_alive;
+  logic fft_busy_q;
+
+  assign fft_alive = |alive_q;
+
+  always_ff @(posedge clk_core) begin
+    if (core_rst) begin
+      fft_busy_q <= 1'b0;
+    end else if (core_phase == 2'd0) begin
+      fft_busy_q <= fft_alive;
+    end
+  end
+
+  assign fft_busy = fft_busy_q;
 
   for (genvar index = 0; index < 4; index++) begin : g_table
     assign segment_table[15*index +: 15] = segment_q[index];
@@ -789,7 +809,7 @@ module ifft_fft #(
     .adv_next          (adv_next),
     .ifft_advance      (ifft_advance),
     .run_core          (run_core),
-    .fft_busy          (fft_busy),
+    .fft_busy          (fft_alive),
     .tw_req            (tw_req),
     .tw_addr           (tw_addr),
     .tw_data           (tw_data),

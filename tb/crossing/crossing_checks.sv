@@ -93,7 +93,7 @@ module crossing_checks (
     "u_out.pair_data_q/pair_last_q/pair_tuser_q -> clk_div2",
     "u_out.pair_valid_q -> clk_div2",
     "u_fft.adv_next -> clk_div4",
-    "u_fft.alive_q (fft_busy) -> clk_div4",
+    "u_fft.fft_busy_q -> clk_div4",
     "core_rst -> u_div2_rst_sync (synchronizer)",
     "core_rst -> u_div4_rst_sync (synchronizer)"
   };

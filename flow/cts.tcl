@@ -558,6 +558,20 @@ proc build_node {net loads depth name {root 0}} {
   if {$depth == 0} {
     lassign [pins_centroid $loads] x y
     set buffer [add_clock_buffer $net $loads [outside_corridor $x] $y ${name}_tap_$::node_index $::tap_buffer]
+    # A root far from its tap's centroid gets repeaters on the way. On R23
+    # clk_ring's one tap stood at the centroid of eleven roots in the west,
+    # and its twelfth root, about 300 um east, read 346 ps of slew at SS on
+    # the routed wire against the kit's 320 ps. The wire's slew grows with
+    # the square of its length, so a root beyond one and a half trunk
+    # pitches (195 um) gets the trunk's stages.
+    set tap_net [[$buffer findITerm Y] getNet]
+    lassign [$buffer getLocation] tap_x tap_y
+    foreach load $loads {
+      lassign [pin_location $load] load_x load_y
+      if {abs($load_x - $tap_x) + abs($load_y - $tap_y) > 1.5 * $::trunk_pitch} {
+        build_trunk $tap_net $load $tap_x $tap_y ${name}_reach_$::node_index 1
+      }
+    }
     incr ::node_index
     return $buffer
   }

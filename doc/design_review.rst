@@ -243,22 +243,26 @@ The findings, their fixes and the tests that cover them are listed below.
        period. u_grid.fft_busy_q sees the fall of fft_busy one clk_div4
        period earlier in simulation than in silicon.
      - low
-     - No RTL change, the RTL being frozen. fft_busy_q only lets a filler
-       start at a feed boundary. When the last real segment leaves, the
-       feeder is 27 advancing cycles into a 2,048-element segment, so the
-       next boundary is about 500 clk_div4 periods away and both orders
-       decide the same. The other clk_core sources of divided-clock
-       registers change at a shared edge only through core_rst, after which
-       div2_rst or div4_rst resets their destinations.
+     - Fixed in the RTL with this finding as the reason (commit facfc44):
+       fft_busy now comes from a clk_core register, u_fft.fft_busy_q,
+       written only at the edge that ends core_phase 0, so it never changes
+       at a shared edge (the one that ends core_phase 3); the twiddle RAM
+       keeps the unregistered state. The grid sees the fall of fft_busy up
+       to one clk_div4 period later than before, and since a filler only
+       starts at a feed boundary about 500 clk_div4 periods after the last
+       real segment leaves, the outputs are unchanged. The other clk_core
+       sources of divided-clock registers change at a shared edge only
+       through core_rst, after which div2_rst or div4_rst resets their
+       destinations.
      - ``make crossing-order``: every bench run in zero-delay order with a
        check that no clk_core source of a divided-clock register changes at
        a shared edge, and again with the divided clocks rising in the same
        step as clk_core. ``make crossing-order-selftest``: two faults planted
        in a copy of the RTL pass every zero-delay run and fail in silicon
        order (section 5).
-     - open: alive_q changes at 15 shared edges in the 11 zero-delay runs;
-       the 11 silicon-order runs pass with the same outputs and figures
-       (commit 70078e4)
+     - passed: fft_busy_q changes at none of 339,527 shared edges in the 11
+       zero-delay runs (alive_q had changed at 15 at commit 70078e4); all 22
+       runs pass with the same figures (commit facfc44)
    * - DR-17
      - The plan put the grid macros in index order, G0/G1 to G6/G7. Each
        sample of a grid word is read from one of two candidate macros, G(k)
@@ -379,7 +383,7 @@ registers (core_rst counted), 3 of clk_div4 registers, 1 clk_div2 source and
 16 clk_div4 sources of clk_core registers and SRAM pins.
 
 The clk_core sources of divided-clock registers are listed below with the
-results of the 11 zero-delay runs at commit 70078e4, summed over the runs.
+results of the 11 zero-delay runs at commit facfc44, summed over the runs.
 
 .. list-table:: clk_core sources of divided-clock registers
    :header-rows: 1
@@ -405,11 +409,12 @@ results of the 11 zero-delay runs at commit 70078e4, summed over the runs.
      - clk_div4
      - written at the edge that ends core_phase 2, and cleared by core_rst
      - 339,527, 0, 9
-   * - u_fft.alive_q (fft_busy)
+   * - u_fft.fft_busy_q
      - u_grid.fft_busy_q
      - clk_div4
-     - none, see DR-16
-     - 339,527, 15, 9
+     - written at the edge that ends core_phase 0, and cleared by core_rst
+       (DR-16; u_fft.alive_q before commit facfc44)
+     - 339,527, 0, 9
    * - core_rst (u_core_rst_sync.sync_q)
      - u_div2_rst_sync.meta_q
      - clk_div2
@@ -475,10 +480,15 @@ already risen, which shows the order of each run. The checks reach inside the
 design, which the sign-off testbench may not do, so they run in their own
 build.
 
-At commit 70078e4 all 22 runs print BENCH PASS. The silicon-order runs give
+At commit facfc44 all 22 runs print BENCH PASS, the silicon-order runs give
 the same output beats and the same figures (``FIGURE ifft_msps 987.2``,
-``FIGURE mixed_msps 982.9``). The zero-delay check fails on u_fft.alive_q in
-every run, which is DR-16, so the target fails while that finding stands.
+``FIGURE mixed_msps 982.9``), and no judged source changes at a shared edge,
+so the target passes. At commit 70078e4 the zero-delay check failed on
+u_fft.alive_q in every run (DR-16), which the RTL fix of facfc44 removed.
+Mutant 17 of the sign-off mutation run, looked at again with this in mind,
+is a W64 twiddle ROM index fault caught by test=reset_ul and does not touch
+a crossing (runs/r15_mutant_survivors.rst); the crossing survivor was mutant
+18, whose fault the self-test below plants.
 
 ``make crossing-order-selftest`` plants two faults in a copy of the RTL. The
 results are given below.

@@ -20,10 +20,17 @@ set steps {
   setup      {6_3_eco_hold_shift.odb 6_4_eco_setup.odb      slow func}
   route      {6_4_eco_setup.odb      6_eco.odb              slow func}
   extract    {{}                     {}                     slow func}
+  time       {{}                     {}                     {}   {}}
 }
 lassign [dict get $steps $step] input output corner mode
-if {$step eq "extract"} {
+if {$step in {extract time}} {
   set input $::env(ECO_INPUT)
+}
+# The time step reads ECO_INPUT with the parasitics in ECO_SPEF at one
+# corner (ECO_CORNER, slow or fast) in one mode (ECO_MODE, func or shift).
+if {$step eq "time"} {
+  set corner $::env(ECO_CORNER)
+  set mode   $::env(ECO_MODE)
 }
 
 if {$corner eq "fast"} {
@@ -112,12 +119,13 @@ proc release_nets {before} {
 # Only new and resized cells move in legalization. On R18's database a lock
 # on every cell that existed before left 5 resized cells overlapping their
 # neighbours, and finishing stopped on them (R21).
-proc legalize {before} {
+proc legalize {before {free {}}} {
   set locked {}
   foreach inst [$::block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && $name ni $free} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -126,6 +134,71 @@ proc legalize {before} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+}
+
+# Cells at the first routing's last violations move aside. On R23 both
+# violations left at the router's limit were M3 spacing between a VSS via
+# stack of the M9 straps and a net on a flop pin beneath it, and the ECO's
+# routing of every net again left the same one at the same place (the SE
+# pin of u_loader.g_pending[4].entry_q[96]): the placement, not the router,
+# decides it. Each standard cell within 0.5 um of a marker moves 20 sites
+# (1.08 um, more than twice a stack's width) away from the marker, and legalization
+# then finds it a place. Returns the names of the moved cells.
+proc move_off_markers {report} {
+  set summary $::report_dir/6_route.rpt
+  if {![file exists $summary]
+      || ![regexp -line {^drc_violations\s+(\d+)$} [read [set h [open $summary]]][close $h] -> count]} {
+    puts "Error: $summary gives no count of the first routing's violations"
+    exit 1
+  }
+  if {$count == 0 && ![file exists $report]} {
+    puts "0 markers of the first routing, 0 cells moved"
+    return {}
+  }
+  if {![file exists $report]} {
+    puts "Error: $report, the first routing's $count violations, does not exist"
+    exit 1
+  }
+  set dbu   [$::block getDefUnits]
+  set reach [expr {round(0.5 * $dbu)}]
+  set step  [expr {round(1.08 * $dbu)}]
+  set moved {}
+  set handle [open $report]
+  set markers 0
+  while {[gets $handle line] >= 0} {
+    if {![string match "*bbox = *" $line]} continue
+    if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line \
+          -> x0 y0 x1 y1 layer]} {
+      puts "Error: $report: unparsed marker line: $line"
+      exit 1
+    }
+    incr markers
+    set box_x0 [expr {round($x0 * $dbu) - $reach}]
+    set box_y0 [expr {round($y0 * $dbu) - $reach}]
+    set box_x1 [expr {round($x1 * $dbu) + $reach}]
+    set box_y1 [expr {round($y1 * $dbu) + $reach}]
+    set center [expr {round(($x0 + $x1) / 2.0 * $dbu)}]
+    foreach inst [$::block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+      set box [$inst getBBox]
+      if {[$box xMax] < $box_x0 || [$box xMin] > $box_x1 || [$box yMax] < $box_y0 || [$box yMin] > $box_y1} continue
+      set name [$inst getName]
+      if {$name in $moved} continue
+      lassign [$inst getLocation] x y
+      set direction [expr {([$box xMin] + [$box xMax]) / 2 >= $center ? 1 : -1}]
+      $inst setLocation [expr {$x + $direction * $step}] $y
+      lappend moved $name
+      puts [format "Marker %s (%.3f, %.3f): %s moved %+.2f um" $layer $x0 $y0 $name [expr {$direction * 1.08}]]
+    }
+  }
+  close $handle
+  if {$markers != $count} {
+    puts "Error: $report holds $markers markers where $summary counts $count"
+    exit 1
+  }
+  puts "$markers markers of the first routing, [llength $moved] cells moved"
+  return $moved
 }
 
 # ------------------------------------------------------------------------------
@@ -145,6 +218,21 @@ if {$step eq "extract"} {
     }
     close $handle
   }
+  exit 0
+}
+
+# The routed ECO timed at one corner in one mode on its extracted
+# parasitics, into 6_eco_timed_<corner>_<mode>.rpt
+if {$step eq "time"} {
+  read_spef $build_dir/$::env(ECO_SPEF)
+  set name [dict get {fast FF slow SS} $corner]
+  set handle [open $report_dir/6_eco_timed_${name}_$mode.rpt w]
+  puts $handle "# $input, $mode mode, $name, extracted parasitics"
+  puts $handle ""
+  foreach figure {wns_setup_ps tns_setup_ps worst_hold_ps tns_hold_ps} value [figures] {
+    puts $handle [format "%-28s %12.1f" $figure $value]
+  }
+  close $handle
   exit 0
 }
 
@@ -177,16 +265,29 @@ if {$step ne "route"} {
   # Slew and capacitance at SS on the extracted wires: in R18 the uplink
   # stages' long nets read up to 472 ps of slew at sign-off against the
   # kit's 320 ps, where the placement estimate had seen none.
+  # On R23 the routing of every net again after this step left three pins
+  # over the limit at SS (up to 336.6 ps on output13065/A), so the repair
+  # aims 10% under the limits.
   if {$corner eq "slow"} {
-    repair_design -verbose
+    repair_design -slew_margin 10 -cap_margin 10 -verbose
   }
   # Hold at SS counts too: the port paths of the scan inputs missed it there
-  # in R12, where skew grows with the slow corner's delays.
-  repair_timing -hold -hold_margin 5.0 -verbose
+  # in R12, where skew grows with the slow corner's delays. The routing of
+  # every net again moves each path's slack: on R23 five FF endpoints
+  # repaired to at least +5.1 ps read -3.9 ps after it (u_grid.sram_wdata_q
+  # to u_sram_g5 wd_in), a move of 9 ps or more, so FF hold is repaired
+  # with 15 ps of margin.
+  repair_timing -hold -hold_margin [expr {$corner eq "fast" ? 15.0 : 5.0}] -verbose
+  # Setup likewise with 5 ps of margin (R23: +0.2 ps before the routing of
+  # every net again, +1.1 ps after it).
   if {$corner eq "slow"} {
-    repair_timing -setup -verbose
+    repair_timing -setup -setup_margin 5.0 -verbose
   }
-  legalize $before
+  set free {}
+  if {$step eq "setup"} {
+    set free [move_off_markers $report_dir/6_route_drc.rpt]
+  }
+  legalize $before $free
   set touched [release_nets $before]
   global_route -end_incremental -allow_congestion
   set after_figures [figures]

@@ -44,10 +44,18 @@ $(eval $(call eco_step,6_3_eco_hold_shift,hold_shift,6_2_eco_hold_func.odb))
 $(eval $(call eco_step,6_4_eco_setup,setup,6_3_eco_hold_shift.odb))
 
 # Routing of every net again, then the extraction that the views and the
-# report of the routed ECO use.
+# report of the routed ECO use, and the routed ECO timed on it at SS and FF
+# in both modes.
 $(BUILD)/6_eco.odb: $(BUILD)/6_eco.stamp | $(REPORTS) $(LOGS)
 	@echo "eco        route"
 	@/usr/bin/time -f "%e s" -o $(LOGS)/6_eco.time \
 	  scripts/eco_route.sh $(BUILD) $(LOGS) $(OPENROAD_RUN)
 	@ECO_STEP=extract ECO_INPUT=6_eco.odb ECO_SPEF=6_eco.spef ECO_REPORT=6_eco_extracted.rpt \
 	  $(OPENROAD_RUN) flow/eco.tcl > $(LOGS)/6_eco_extract.log 2>&1 || { tail -20 $(LOGS)/6_eco_extract.log; exit 1; }
+	@for timing in fast:func fast:shift slow:shift; do \
+	  corner=$${timing%:*}; mode=$${timing#*:}; \
+	  ECO_STEP=time ECO_INPUT=6_eco.odb ECO_SPEF=6_eco.spef ECO_CORNER=$$corner ECO_MODE=$$mode \
+	    $(OPENROAD_RUN) flow/eco.tcl > $(LOGS)/6_eco_time_$${corner}_$$mode.log 2>&1 \
+	    || { tail -20 $(LOGS)/6_eco_time_$${corner}_$$mode.log; exit 1; }; \
+	done
+	@grep -h -e '^#' -e 'slack\|_ps' $(REPORTS)/6_eco_extracted.rpt $(REPORTS)/6_eco_timed_*.rpt

@@ -2,7 +2,7 @@
 # views.mk   Hand-off views of the block and their own check
 # ------------------------------------------------------------------------------
 
-.PHONY: views views-build views-refresh views-rebuilt abstract-selftest own-selftest-abstract
+.PHONY: views views-build views-refresh views-rebuilt abstract-selftest own-selftest-abstract integration-figures
 
 # FINAL_ODB, VIEW_DEF and VIEW_GDS can name copies of a finished layout, to
 # build the views without the flow, for example
@@ -201,3 +201,39 @@ abstract-selftest: $(ABSTRACT_WORK)/func_SS/flat.tsv $(VIEWS_DIR)/$(DESIGN)_func
 	  tail -20 $(OWN_SELFTEST)/abstract/check.log; \
 	  echo "FAIL: check_abstract did not name $(ABSTRACT_BROKEN_PORT)"; exit 1; \
 	fi
+
+# ------------------------------------------------------------------------------
+# Figures of the integration notes
+# ------------------------------------------------------------------------------
+
+# INTEGRATION_BUILD can name a finished build elsewhere (ilheus_ifft/ and
+# signoff/full/ beneath it), which is only read. Point INTEGRATION_WORK away
+# from it then, for the pin load sessions' outputs.
+INTEGRATION_BUILD ?= build
+INTEGRATION_WORK  ?= $(INTEGRATION_BUILD)/$(DESIGN)/integration
+INTEGRATION_RUN   ?=
+INTEGRATION_ARGS  ?=
+INTEGRATION_VIEWS  = $(INTEGRATION_BUILD)/$(DESIGN)/views
+
+# The build's files are named in the recipe, not as prerequisites, so that
+# make never rebuilds a view inside a finished build.
+integration-figures:
+	@test -n "$(INTEGRATION_RUN)" || { echo "Error: INTEGRATION_RUN names the run, for example INTEGRATION_RUN=R24"; exit 1; }
+	@mkdir -p $(INTEGRATION_WORK)
+	@for corner in SS FF; do \
+	  echo "pin loads  $$corner"; \
+	  PORTS_STEP=flat PORTS_CORNER=$$corner PORTS_WORK=$(INTEGRATION_WORK) \
+	    PORTS_ODB=$(INTEGRATION_BUILD)/$(DESIGN)/6_final.odb PORTS_SPEF=$(INTEGRATION_VIEWS)/parasitics/$$corner.spef \
+	    PORTS_SLEWS=$(INTEGRATION_VIEWS)/sdc/slews_$$corner.tcl \
+	    $(OPENROAD_RUN) scripts/port_loads.tcl > $(INTEGRATION_WORK)/port_loads_flat_$$corner.log 2>&1 \
+	    || { tail -5 $(INTEGRATION_WORK)/port_loads_flat_$$corner.log; exit 1; }; \
+	  PORTS_STEP=abstract PORTS_CORNER=$$corner PORTS_WORK=$(INTEGRATION_WORK) \
+	    PORTS_LIB=$(INTEGRATION_VIEWS)/$(DESIGN)_func_$$corner.lib PORTS_LEF=$(INTEGRATION_VIEWS)/$(DESIGN).lef \
+	    PORTS_NETLIST=$(INTEGRATION_VIEWS)/$(DESIGN).v \
+	    $(OPENROAD_RUN) scripts/port_loads.tcl > $(INTEGRATION_WORK)/port_loads_abstract_$$corner.log 2>&1 \
+	    || { tail -5 $(INTEGRATION_WORK)/port_loads_abstract_$$corner.log; exit 1; }; \
+	  tail -1 $(INTEGRATION_WORK)/port_loads_abstract_$$corner.log; \
+	done
+	@$(PYTHON_EXE) scripts/integration_figures.py --build $(INTEGRATION_BUILD) --run $(INTEGRATION_RUN) \
+	  --ports $(INTEGRATION_WORK) $(INTEGRATION_ARGS) > $(INTEGRATION_WORK)/figures.rst
+	@cat $(INTEGRATION_WORK)/figures.rst

@@ -159,8 +159,9 @@ Open (each miss stands in signoff/pending):
   and what limits it stand in signoff/pending.
 - DR-16: u_fft.alive_q changes at shared clk_div4 edges in zero-delay
   simulation; every silicon-order run passes, and the RTL is unchanged.
-- Hand-off: the committed views are R23's; the integration notes' figures
-  are still R12's.
+- Hand-off: the committed views and the integration notes' figures are
+  R23's (`make integration-figures`); both are to be regenerated from the
+  final build.
 - The cell count is 85,786 at synthesis against the plan's 50,000 (the
   specification's units table gives each unit's count and where the
   difference lies).
@@ -220,7 +221,9 @@ in signoff/pending under its name. `make own-checks-selftest` shows every
 own check failing on a broken input. `make routed-image` draws
 doc/figures/routed.png from the GDS, `make congestion-image` draws
 doc/figures/congestion.png from the global route, and `make unit-cells`
-counts the synthesized cells of each unit.
+counts the synthesized cells of each unit. `make integration-figures
+INTEGRATION_RUN=R24` prints every figure of the integration notes from the
+finished build, captioned with the run.
 
 ## 4 Layout of the repository
 

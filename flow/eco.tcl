@@ -205,18 +205,23 @@ proc move_off_markers {report} {
 # Extraction
 # ------------------------------------------------------------------------------
 
+proc write_figures {path title names} {
+  set handle [open $path w]
+  puts $handle "# $title"
+  puts $handle ""
+  foreach name $names value [figures] {
+    puts $handle [format "%-28s %12.1f" $name $value]
+  }
+  close $handle
+}
+
 # ECO_INPUT's parasitics into ECO_SPEF; with ECO_REPORT, the slack at SS of
 # the extracted design into that report.
 if {$step eq "extract"} {
   extract $build_dir/$::env(ECO_SPEF)
   if {[info exists ::env(ECO_REPORT)]} {
-    set handle [open $report_dir/$::env(ECO_REPORT) w]
-    puts $handle "# $input, func mode, SS, extracted parasitics"
-    puts $handle ""
-    foreach name {wns_setup_slow_ps tns_setup_slow_ps worst_hold_slow_ps tns_hold_slow_ps} value [figures] {
-      puts $handle [format "%-28s %12.1f" $name $value]
-    }
-    close $handle
+    write_figures $report_dir/$::env(ECO_REPORT) "$input, func mode, SS, extracted parasitics" \
+      {wns_setup_slow_ps tns_setup_slow_ps worst_hold_slow_ps tns_hold_slow_ps}
   }
   exit 0
 }
@@ -226,13 +231,8 @@ if {$step eq "extract"} {
 if {$step eq "time"} {
   read_spef $build_dir/$::env(ECO_SPEF)
   set name [dict get {fast FF slow SS} $corner]
-  set handle [open $report_dir/6_eco_timed_${name}_$mode.rpt w]
-  puts $handle "# $input, $mode mode, $name, extracted parasitics"
-  puts $handle ""
-  foreach figure {wns_setup_ps tns_setup_ps worst_hold_ps tns_hold_ps} value [figures] {
-    puts $handle [format "%-28s %12.1f" $figure $value]
-  }
-  close $handle
+  write_figures $report_dir/6_eco_timed_${name}_$mode.rpt "$input, $mode mode, $name, extracted parasitics" \
+    {wns_setup_ps tns_setup_ps worst_hold_ps tns_hold_ps}
   exit 0
 }
 

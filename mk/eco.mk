@@ -4,7 +4,7 @@
 
 .PHONY: eco
 
-eco: $(BUILD)/6_eco.odb
+eco: $(BUILD)/6_vt.odb
 
 ECO_FILES := flow/eco.tcl scripts/eco_route.sh flow/corners.tcl $(COMMON_FILES) constraints/func.sdc constraints/shift.sdc
 
@@ -44,18 +44,45 @@ $(eval $(call eco_step,6_3_eco_hold_shift,hold_shift,6_2_eco_hold_func.odb))
 $(eval $(call eco_step,6_4_eco_setup,setup,6_3_eco_hold_shift.odb))
 
 # Routing of every net again, then the extraction that the views and the
-# report of the routed ECO use, and the routed ECO timed on it at SS and FF
-# in both modes.
+# report of the routed ECO use.
 $(BUILD)/6_eco.odb: $(BUILD)/6_eco.stamp | $(REPORTS) $(LOGS)
 	@echo "eco        route"
 	@/usr/bin/time -f "%e s" -o $(LOGS)/6_eco.time \
 	  scripts/eco_route.sh $(BUILD) $(LOGS) $(OPENROAD_RUN)
 	@ECO_STEP=extract ECO_INPUT=6_eco.odb ECO_SPEF=6_eco.spef ECO_REPORT=6_eco_extracted.rpt \
 	  $(OPENROAD_RUN) flow/eco.tcl > $(LOGS)/6_eco_extract.log 2>&1 || { tail -20 $(LOGS)/6_eco_extract.log; exit 1; }
-	@for timing in fast:func fast:shift slow:shift; do \
+	@grep -h -e '^#' -e '_ps' $(REPORTS)/6_eco_extracted.rpt
+
+# ------------------------------------------------------------------------------
+# Threshold-voltage swaps
+# ------------------------------------------------------------------------------
+
+# Hold at FF in both modes, setup at SS, and hold again, each step on the
+# previous one's database with the routed ECO's parasitics, which the swaps
+# leave valid. The result is timed at SS and FF in both modes.
+VT_FILES := flow/eco_vt.tcl flow/eco.tcl flow/corners.tcl $(COMMON_FILES) constraints/func.sdc constraints/shift.sdc
+VT_STEPS := hold_func hold_shift setup hold_func hold_shift
+
+$(BUILD)/6_vt.stamp: $(BUILD)/6_eco.odb FORCE
+	$(call stamp,$< $(BUILD)/6_eco.spef $(VT_FILES),THREADS=$(THREADS))
+
+$(BUILD)/6_vt.odb: $(BUILD)/6_vt.stamp | $(REPORTS) $(LOGS)
+	@rm -f $(REPORTS)/6_vt_swaps.txt
+	@input=6_eco.odb; index=1; \
+	for step in $(VT_STEPS); do \
+	  echo "vt         $$step"; \
+	  output=6_5_vt_$$index.odb; \
+	  VT_STEP=$$step VT_INPUT=$$input VT_OUTPUT=$$output \
+	    $(OPENROAD_RUN) flow/eco_vt.tcl > $(LOGS)/6_5_vt_$$index.log 2>&1 \
+	    || { tail -20 $(LOGS)/6_5_vt_$$index.log; exit 1; }; \
+	  grep -h '^Pass' $(LOGS)/6_5_vt_$$index.log; \
+	  input=$$output; index=$$((index + 1)); \
+	done; \
+	mv $(BUILD)/$$input $@
+	@for timing in slow:func fast:func fast:shift slow:shift; do \
 	  corner=$${timing%:*}; mode=$${timing#*:}; \
-	  ECO_STEP=time ECO_INPUT=6_eco.odb ECO_SPEF=6_eco.spef ECO_CORNER=$$corner ECO_MODE=$$mode \
-	    $(OPENROAD_RUN) flow/eco.tcl > $(LOGS)/6_eco_time_$${corner}_$$mode.log 2>&1 \
-	    || { tail -20 $(LOGS)/6_eco_time_$${corner}_$$mode.log; exit 1; }; \
+	  ECO_STEP=time ECO_INPUT=6_vt.odb ECO_SPEF=6_eco.spef ECO_CORNER=$$corner ECO_MODE=$$mode \
+	    $(OPENROAD_RUN) flow/eco.tcl > $(LOGS)/6_vt_time_$${corner}_$$mode.log 2>&1 \
+	    || { tail -20 $(LOGS)/6_vt_time_$${corner}_$$mode.log; exit 1; }; \
 	done
-	@grep -h -e '^#' -e 'slack\|_ps' $(REPORTS)/6_eco_extracted.rpt $(REPORTS)/6_eco_timed_*.rpt
+	@grep -h -e '^#' -e '_ps' $(REPORTS)/6_eco_timed_*.rpt

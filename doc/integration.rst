@@ -11,8 +11,9 @@ ASAP7, and the chip places four instances of it. This document gives what the
 chip must deliver at the block's pins and what the hand-off views contain.
 Ports and their behaviour are specified in the Ilheus-IFFT interface, and
 clocks, resets and sizes in the Ilheus-IFFT specification. Every figure below
-was measured on the layout of run R23, which is not signed off, and is to be
-regenerated from the final database (section 10).
+was measured on the layout of run R24, the layout of release 1.0, which is not
+signed off (its clock insertion at SS and the rtl check's tool rows stay
+open), and is regenerated from any later database (section 10).
 
 =======
 1 Views
@@ -47,8 +48,8 @@ internal pins, so they serve flat timing with the netlist and its SPEF. With
 the abstract, the chip writes its own constraints as section 4 describes.
 Both shift abstracts are written because scan data crosses the block's pins
 only in shift, where the dividers are bypassed and the divided registers are
-clocked through the bypass instead (16.5 ps earlier for clk_div2 and 10.1 ps
-for clk_div4 at SS in run R23, section 2), so func arcs would misplace the
+clocked through the bypass instead (16.6 ps earlier for clk_div2 and 7.6 ps
+for clk_div4 at SS in run R24, section 2), so func arcs would misplace the
 hold of every chain that ends on a divided register.
 
 ==========
@@ -76,18 +77,18 @@ which the block's SDC counts the budgets of that clock's interfaces, for an
 ideal edge at the pin and without derates. The table gives it for the late
 and the early path, as the abstract's check measured it.
 
-.. table:: Insertion from the clock pin, run R23 (ps)
+.. table:: Insertion from the clock pin, run R24 (ps)
 
    ==============  =======  ========  =======  ========
    Clock           SS late  SS early  FF late  FF early
    ==============  =======  ========  =======  ========
-   clk_core        337.2    325.8     244.1    235.0
-   clk_div2        361.5    348.6     220.1    213.3
-   clk_div4        348.6    334.5     224.2    216.0
-   clk_div2 shift  345.1    335.3     224.4    219.3
-   clk_div4 shift  338.5    326.6     226.0    219.2
-   clk_ring        269.5    262.4     185.0    180.5
-   clk_ul          125.5    120.6     91.9     89.0
+   clk_core        318.6    306.8     228.2    220.9
+   clk_div2        318.4    306.4     192.3    186.1
+   clk_div4        360.4    347.3     235.0    226.9
+   clk_div2 shift  301.8    293.0     196.6    192.1
+   clk_div4 shift  352.8    341.9     238.2    231.5
+   clk_ring        144.2    138.3     100.5    97.4
+   clk_ul          127.8    122.9     94.2     91.4
    ==============  =======  ========  =======  ========
 
 Sign-off times the clock pins driven by BUFx2_ASAP7_75t_L, whose slow edge
@@ -96,21 +97,22 @@ the mean arrival at each clock's port registers that sign-off's clock check
 reports, and the arrival at the latest register of each domain that the own
 clock check measures on the sign-off parasitics.
 
-.. table:: Clock arrival at SS with the specified driver, run R23 (ps)
+.. table:: Clock arrival at SS with the specified driver, run R24 (ps)
 
    ========  ==========  ===========  ============  =============  =====
    Clock     Mean, func  Mean, shift  Latest, func  Latest, shift  Limit
    ========  ==========  ===========  ============  =============  =====
-   clk_core  356.0       356.0        408.9         408.9          350
-   clk_div2  379.8       364.8        413.3         396.0          420
-   clk_div4  365.9       356.8        410.5         399.9          420
-   clk_ring  277.1       277.1        309.5         309.5          none
-   clk_ul    169.3       169.3        185.8         185.8          none
+   clk_core  340.1       340.1        390.7         390.7          350
+   clk_div2  339.6       324.6        377.4         360.1          420
+   clk_div4  381.1       374.6        429.5         421.6          420
+   clk_ring  152.9       152.9        179.7         179.7          none
+   clk_ul    174.5       174.5        190.6         190.6          none
    ========  ==========  ===========  ============  =============  =====
 
 The specification's limits of 350 ps (clk_core) and 420 ps (divided clocks)
-apply to the latest register. In run R23 the divided clocks meet theirs in
-both modes, while clk_core, at 408.9 ps, is still 58.9 ps over its limit.
+apply to the latest register. In run R24 clk_div2 meets its limit in both
+modes, while clk_core, at 390.7 ps, is 40.7 ps over its limit and clk_div4,
+at 429.5 ps in func and 421.6 ps in shift, up to 9.5 ps over.
 
 clk_div2 and clk_div4 rise together on a clk_core rising edge. Their phase is
 set by sync_in during core reset, and the neighbours' dividers are aligned by
@@ -146,14 +148,14 @@ stage at 940 ps, without clock insertion. Of that bound, the chip's path up
 to the pin may take the slack that the derated flat block leaves when the
 reset arrives at the pin on the clock edge, given below.
 
-.. table:: Reset pin slack of the flat block, run R23 (ps)
+.. table:: Reset pin slack of the flat block, run R24 (ps)
 
    ==========  =====  =====
    Pin         SS     FF
    ==========  =====  =====
-   core_rst_n  691.6  823.1
-   ring_rst_n  847.6  897.4
-   ul_rst_n    799.8  855.0
+   core_rst_n  682.9  808.3
+   ring_rst_n  854.9  898.4
+   ul_rst_n    758.1  830.8
    ==========  =====  =====
 
 =================
@@ -203,7 +205,7 @@ example for one instance.
 The neighbour's uplink word passes through the block in exactly two clk_ul
 register stages, so a word sampled at edge k leaves at edge k + 2 (the
 Ilheus-IFFT interface, section 9). The own check uplink_stages found 257 of
-257 bits through exactly two stages in run R23. Both stages sit in the middle
+257 bits through exactly two stages in run R24. Both stages sit in the middle
 band under the bus, which crosses the macro field on M5 and M7.
 
 The bus pins are on M5 and hold the same x on both edges, as given below.
@@ -221,9 +223,9 @@ The bus pins are on M5 and hold the same x on both edges, as given below.
 
 Instances stacked north over south and aligned in x can therefore join each
 ul_out pin to the next instance's ul_in pin with a straight M5 wire. The ul_in
-pins carry 0.2 to 16.6 fF of port wire each in run R23. Into the longest of
-these wires the specified driver gives edges of up to 125.6 ps at SS, the
-slowest of all data inputs after ul_rst_n (136.7 ps).
+pins carry 0.2 to 19.3 fF of port wire each in run R24. Into the longest of
+these wires the specified driver gives edges of up to 143.3 ps at SS
+(ul_in_data[18]), the slowest of all data inputs.
 
 =========
 6 Scan
@@ -231,14 +233,14 @@ slowest of all data inputs after ul_rst_n (136.7 ps).
 
 Sixteen chains run from scan_in[i] to scan_out[i], each within one clock
 group, so no lockup latch is needed. The root cluster of the divider is on no
-chain. The chain lengths of run R23 are given below.
+chain. The chain lengths of run R24 are given below.
 
-.. table:: Scan chains, run R23
+.. table:: Scan chains, run R24
 
    =======  ========  ========================
    Chains   Clock     Flip-flops
    =======  ========  ========================
-   0 to 12  clk_core  879 or 880 each (11,433)
+   0 to 12  clk_core  879 or 880 each (11,434)
    13, 14   clk_ring  582 and 583
    15       clk_ul    516
    =======  ========  ========================
@@ -267,13 +269,13 @@ them.
    VSS     M9      60      1.2 µm       4.398 + 5.4 k      2.12 to 216.82
    ======  ======  ======  ===========  =================  ============
 
-The block drew 183.8 mW in the workload run (estimate with typical macro
-views, run R23), about 263 mA at 0.7 V, so four instances draw about 1.05 A.
+The block drew 183.0 mW in the workload run (estimate with typical macro
+views, run R24), about 261 mA at 0.7 V, so four instances draw about 1.05 A.
 
 The specification allows the block 3% static drop per rail (21 mV at 0.7 V)
 with ideal supplies at every M9 pin. In a hierarchy the drops add, so the
 chip's grid may drop at most its own limit less the block's 3% at the block's
-pins. Run R23 measured 2.61% (18.3 mV) on VDD and 1.50% (10.5 mV) on VSS,
+pins. Run R24 measured 2.61% (18.3 mV) on VDD and 1.50% (10.5 mV) on VSS,
 both at u_fft.u_sram_d6 in the north-east corner, and sign-off's ir check
 passed on both rails. The block therefore stays within its share, with
 0.39% (2.7 mV) to spare on VDD. The power and drop are estimates, because
@@ -319,7 +321,7 @@ from the pin inward. They were written for the following conditions:
 
 * an ideal clock edge at the clock pins,
 * at each data input the transition that BUFx2_ASAP7_75t_L gives it into the
-  pin's own load (9.9 to 136.7 ps at SS, 5.2 to 64.8 ps at FF, run R23),
+  pin's own load (9.6 to 143.3 ps at SS, 5.0 to 68.3 ps at FF, run R24),
 * no external load, which the output tables supply,
 * no derates, since write_timing_model sets them aside,
 * in shift, scan_en cut instead of held at 1, because OpenSTA passes no clock
@@ -337,24 +339,22 @@ every port's worst setup and hold slack. The tolerance is 8 ps. The flat block
 removes the common-path pessimism of the divider between the register that
 anchors a divided interface's budget and its capture registers, which the
 abstract, timed from its clock pin, cannot do. That leaves the abstract up to
-6.3 ps pessimistic at m_axis_tready and 5.0 ps at s_axis at SS. Output setup
-reads up to 3.9 ps better on the abstract, from the interpolation of its load
+6.3 ps pessimistic at m_axis_tready at SS. Output setup
+reads up to 4.2 ps better on the abstract (ul_out_data), from the interpolation of its load
 tables. The tolerance covers both with 1.7 ps to spare. Hold at an output is
 allowed to read better on the abstract by up to 30 ps at SS and 16 ps at FF
-(section 9.3). The results of run R23 are given below, as abstract minus flat.
-The shift rows were checked after R23's sign-off run, with the same check on
-the same views.
+(section 9.3). The results of run R24 are given below, as abstract minus flat.
 
-.. table:: Abstract against flat, run R23 (ps)
+.. table:: Abstract against flat, run R24 (ps)
 
-   ========  ============  ===========  ============  =============  ======
-   Run       Input setup   Input hold   Output setup  Output hold    Result
-   ========  ============  ===========  ============  =============  ======
-   func SS   −6.2 to 0.0   −6.3 to 0.0  +0.5 to +3.8  +5.3 to +21.0  PASS
-   func FF   −3.2 to 0.0   −3.1 to 0.0  +0.5 to +3.4  +1.5 to +12.0  PASS
-   shift SS  −3.0 to +0.1  −3.1 to 0.0  +0.5 to +3.9  +5.3 to +21.0  PASS
-   shift FF  −1.5 to 0.0   −1.5 to 0.0  +0.5 to +3.4  +1.5 to +12.0  PASS
-   ========  ============  ===========  ============  =============  ======
+   ========  ===========  ===========  ============  =============  ======
+   Run       Input setup  Input hold   Output setup  Output hold    Result
+   ========  ===========  ===========  ============  =============  ======
+   func SS   −6.3 to 0.0  −6.3 to 0.0  +0.5 to +4.2  +5.3 to +24.7  PASS
+   func FF   −3.2 to 0.0  −3.2 to 0.0  +0.5 to +3.5  +1.7 to +14.3  PASS
+   shift SS  −3.1 to 0.0  −3.1 to 0.0  +0.5 to +4.2  +5.3 to +23.2  PASS
+   shift FF  −1.5 to 0.0  −1.5 to 0.0  +0.5 to +3.5  +1.7 to +13.6  PASS
+   ========  ===========  ===========  ============  =============  ======
 
 Each run compares 1,654 port checks. The reset pins are left out, because the
 block bounds them without clock insertion (section 3), which no arc can hold.
@@ -368,21 +368,21 @@ The chip keeps the following in mind when it times with the abstract instead
 of the flat block:
 
 * **Derates.** The abstract carries no on-chip variation. With the SDC's 5%
-  derates (10% on the macros) the flat block lost up to 83.9 ps of setup
-  slack (ring_in_valid) and 43.7 ps of hold slack (scan_in[0]) at a port at
-  SS, and 47.9 ps and 29.2 ps at FF (run R23). The other ring inputs,
-  m_axis_tready, the scan inputs and sync_in lose 40 to 51 ps of setup slack
+  derates (10% on the macros) the flat block lost up to 64.9 ps of setup
+  slack (ring_in_valid) and 38.8 ps of hold slack (scan_in[3]) at a port at
+  SS, and 36.9 ps and 27.1 ps at FF (run R24). The other ring inputs,
+  m_axis_tready, the scan inputs and sync_in lose 25 to 39 ps of setup slack
   at SS. The chip keeps these figures as margin at the block's ports, or
   signs off flat.
 * **Early clock-to-output.** The abstract gives each output the late
-  clock-to-output only, so hold at the block's outputs reads up to 21.0 ps
-  (SS) and 12.0 ps (FF) better than flat (run R23), the most at scan_out,
+  clock-to-output only, so hold at the block's outputs reads up to 24.7 ps
+  (SS) and 14.3 ps (FF) better than flat (run R24), the most at scan_out,
   s_axis_tready and m_axis. The chip keeps 30 ps (SS) and 16 ps (FF) of hold
   slack at every path that starts at a block output.
 * **Pin load.** The chip's driver sees each input pin as a lumped capacitance
-  that includes the port wire (2.4 to 18.8 fF on the ul_in pins). Into the
-  long ul_in wires the specified driver then reads up to 9.4 ps slower at SS
-  and 6.9 ps at FF than in the flat block (run R23, ul_in_data[9]), which is
+  that includes the port wire (1.9 to 21.5 fF on the ul_in pins). Into the
+  long ul_in wires the specified driver then reads up to 10.0 ps slower at SS
+  and 7.5 ps at FF than in the flat block (run R24, ul_in_data[204]), which is
   pessimistic for setup and optimistic for hold by as much. The figure is the
   driver's delay into the abstract's pin less its delay into the flat block's
   port wire and loads, the wire's own delay being part of the arc.
@@ -397,7 +397,7 @@ of the flat block:
 10 Refreshing the views
 =========================
 
-The committed views of this revision come from run R23. Once the final
+The committed views of this revision come from run R24. Once the final
 database is signed off, the views are rebuilt and committed as follows:
 
 #. ``make signoff``, which extracts the parasitics and runs the abstract

@@ -572,6 +572,8 @@ below.
                  read data                                     clk_core
    Feed ready    feed_ready, clk_div4                          adv_next, clk_core                          1
    Advance       adv_next, clk_core                            feeder, clk_div4                            1
+   IFFT busy     fft_busy_q, clk_core, written at the end of   flush timer's fft_busy_q, clk_div4          1
+                 core_phase 0
    Phase         div4_toggle_q, clk_div4                       phase_sample_q, clk_core                    1
    Output        pairing register, clk_core                    output register, clk_div2                   64 data, 10 control
    Backpressure  skid buffer state, clk_div2                   out_advance, clk_core                       2

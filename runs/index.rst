@@ -255,3 +255,15 @@ the clock tree. A dash means the stage was not reached.
      - 2 after the first routing, 1 after the ECO's
      - 98,281 (sign-off)
      - r23_uplink_fence_spread.rst
+   * - R24
+     - facfc44 (RTL), 787bbf1 (clock tree), 9f43319 (ECO), 06db4aa (views)
+     - whole sign-off run: SIGNOFF FAIL only on three pending rows with
+       nothing left under them (removed), rtl open on its tool rows; release
+       run after the rows' removal
+     - +3.6 (sign-off, SS, func)
+     - 0
+     - +6.2 func, +8.9 shift at FF (sign-off)
+     - 0 (35 gcells over 80%)
+     - 0 after the first routing and after the ECO's
+     - 97,738 (sign-off)
+     - r24_rebuild_dr16.rst

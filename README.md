@@ -15,74 +15,77 @@ level, `ilheus_ifft`, in ASAP7 at 1.0625 GHz with 22 SRAM macros and five
 clocks, and is taken from SystemVerilog to GDS by the project's own Yosys and
 OpenROAD scripts.
 
-![Routed design, run R23, after the ECO](doc/figures/routed.png)
+![Routed design, run R24](doc/figures/routed.png)
 
-The design is **not signed off**. The table below gives each target with the
-figure measured so far, the run that gave it and the commit it ran on. Run
-R23 is the first build since R18 that was routed to the end and taken
-through the whole sign-off run: `make signoff` at 8 threads on commit
-95d5ed4 (placement change 5866020, ECO routing 95d5ed4), ECO stage
-included. Its sign-off run gave SIGNOFF
-FAIL with 22 checks passed. Two of the failures were pending rows that
-nothing failed under any more (setup at SS, lvs shorts), since removed; the
-shift-mode crossings item found the three reset ports unlisted, and the
-committed views were R12's. After the fix and the refresh (f4b5ec7), `signoff run
---only crossings,rebuilt` on the same build passed both. What stays
-open: 1 router violation, hold at FF short by 3.9 ps (func) and 0.7 ps
-(shift) on one SRAM write-data path, 3 pins over the slew limit, and the two
-tool rows of the rtl check (runs/r23_uplink_fence_spread.rst).
+Release 1.0 is the layout of run R24 (`make signoff` at 8 threads on commit
+06db4aa, from an empty build folder; later commits change documents,
+records and signoff/pending only). The design is **not signed off**.
+R24's whole sign-off run passed every check that judges the layout:
+routing (no router violation), drc, lvs, setup (+3.6 ps at SS) and hold
+(+6.2 ps at FF) in both modes, slew, ir (2.61%) and clocks. Its verdict
+was SIGNOFF FAIL only because three pending rows (routing, hold at FF,
+slew) had nothing left to fail under them; they are removed. What stays
+open is the rtl check's two tool rows and the specification's 350 ps
+insertion limit on clk_core at SS (own clock check, three tree structures
+tried), both in signoff/pending, so the release run with `--release`
+fails on them (runs/r24_rebuild_dr16.rst, runs/release_1_0.rst).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| IFFT input rate, workload (bench_ifft_msps) | at least 918 Msps | 987.2 Msps | `signoff run --only bench` | 70078e4 |
-| Mixed sizes rate (bench_mixed_msps) | recorded | 982.9 Msps | `signoff run --only bench` | 70078e4 |
-| Testbench runs | all pass | 16 of 16 items | `signoff run --only design,bench` | 70078e4 |
-| Mutants, all modules | at least 26 of 30 | 26 of 30 | `signoff run --only mutants`, R15 | 70078e4 |
-| Mutants, control logic | at least 14 of 20 | 18 of 20 | `signoff run --only mutants`, R15 | 70078e4 |
-| Line and branch coverage | at least 90% | 98.7% / 98.0% | `signoff run --only coverage` | 70078e4 |
-| Cells at synthesis | about 50,000 | 85,786 at IFFT_WIDTH 14 | `make synth`, R16 | f7c7532 |
+| IFFT input rate, workload (bench_ifft_msps) | at least 918 Msps | 987.2 Msps | `signoff run`, R24 | 06db4aa |
+| Mixed sizes rate (bench_mixed_msps) | recorded | 982.9 Msps | `signoff run`, R24 | 06db4aa |
+| Testbench runs | all pass | 16 of 16 items | `signoff run`, R24 | 06db4aa |
+| Mutants, all modules | at least 26 of 30 | 26 of 30 (86.7%) | `signoff run`, R24 | 06db4aa |
+| Mutants, control logic | at least 14 of 20 | 18 of 20 (90%) | `signoff run`, R24 | 06db4aa |
+| Line and branch coverage | at least 90% | 98.7% / 98.1% | `signoff run`, R24 | 06db4aa |
+| Cells at synthesis | about 50,000 | 86,326 at IFFT_WIDTH 14 (sign-off's count 86,304) | `make synth`, R24 | facfc44 |
 | IFFT_WIDTH | 14 to 16 | 14 (86,546 / 88,717 / 91,212 cells at 14 / 15 / 16 before f7c7532) | `make synth`, R02 | 5ab9ec9 |
-| Outline (die_area_um2) | 71,900 to 71,930 µm² | 71,915.9 µm², 328.428 x 218.970 µm, fixed | `signoff run`, R23 | 95d5ed4 |
-| Starting utilization | 52% | 51.75% (55.7% placed, sign-off) | floorplan check, R22; `signoff run`, R23 | afee378; 95d5ed4 |
-| Aspect ratio | 1.5:1, wide east-west | 1.500 | floorplan check, R22 | afee378 |
-| Setup at placement, SS, ideal clocks | WNS no worse than -47 ps | -0.2 ps | `make place`, R23 | 5866020 |
-| Scan chains | 16, by clock group | 16 (516 to 880 flops, 13,114 in all), flush of the placed netlist passes | `make checks`, R22 | afee378 |
-| Global route | no overflow, timing nearly met | 0 overflow, -3.0 ps at SS after repair, 36 gcells over 80% of their tracks (R22: 122, R18: 308, R12: 995) | `make grt`, R23 | 5866020 |
-| Detailed routing | no violation | 1 after the ECO's routing (router's limit, no pass limit; first routing 2), M3 spacing at a rail stack over a flop's SE pin; R22 19 after pass 31, R18 71, R12 4,974 | `signoff run` routing, R23 | 95d5ed4 |
-| Timing on the flow's extraction | not negative | after the ECO: setup +1.1 ps, hold +5.1 ps at SS in func; repair steps at FF read hold +5.1 ps func, +5.3 ps shift | `make eco`, R23 | 95d5ed4 |
-| clk_core insertion, SS | at most 350 ps | 408.9 ps, both modes (sign-off parasitics; R22 estimate 430.7 ps, R12 518.7 ps); three tree structures miss (signoff/pending) | own clock check, R23 | 95d5ed4 |
-| clk_div2 / clk_div4 insertion, SS | at most 420 ps | 413.3 / 410.5 ps func, 396.0 / 399.9 ps shift (sign-off parasitics; R12 466.2 / 537.0 ps) | own clock check, R23 | 95d5ed4 |
-| Skew in a domain, SS | at most 80 ps | 53.1 / 25.4 / 45.5 ps on clk_core / clk_div2 / clk_div4 (sign-off parasitics); R12 98.0 ps on clk_core | own clock check, R23 | 95d5ed4 |
-| Crossing skew, SS | at most 80 ps | func 28.3 ps grid, 46.4 ps serializer; shift 38.9 / 29.1 ps (R12: 88.8 grid, 145.7 serializer in shift) | own clock check, R23 | 95d5ed4 |
-| Setup, sign-off, SS | not negative | +1.1 ps (func; shift +639.4 ps) (estimate); R18 -7.4 ps, R12 -22.4 ps | `signoff run`, R23 | 95d5ed4 |
-| Hold, sign-off | not negative | func +5.1 ps at SS, -3.9 ps at FF (5 endpoints); shift +8.4 ps at SS, -0.7 ps at FF (3 endpoints), all at u_sram_g5 wd_in[94] (estimate); R12 shift -56.2 ps on 848 | `signoff run`, R23 | 95d5ed4 |
-| Static IR drop | at most 3% a rail | 2.61% (18.3 mV), ir check passes; R12 7.93% / 5.48% | `signoff run`, R23 | 95d5ed4 |
-| SLVT share of cells | at most 32% | 9.91% in the final layout (8.5% at placement) | own check, R23 | 95d5ed4 |
-| Uplink stages | exactly two | 257 of 257 bits, 514 flops | own check, R23 | 95d5ed4 |
-| Power, workload | recorded | 183.8 mW (estimate, typical macro views; R12 185.1 mW) | `signoff run`, R23 | 95d5ed4 |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL, 22 checks pass; failed: crossings (fixed, rechecked), lvs and setup only on obsolete pending rows (removed), hold at FF; open: rtl (tool rows), routing (1), electrical (3 slew pins), rebuilt (refreshed, rechecked) | `make signoff`, R23 | 95d5ed4 |
+| Outline (die_area_um2) | 71,900 to 71,930 µm² | 71,915.9 µm², 328.428 x 218.970 µm, fixed | `signoff run`, R24 | 06db4aa |
+| Starting utilization | 52% | 51.84% (55.7% placed, sign-off) | floorplan check, R24; `signoff run`, R24 | 06db4aa |
+| Aspect ratio | 1.5:1, wide east-west | 1.500 | floorplan check, R24 | 06db4aa |
+| Setup at placement, SS, ideal clocks | WNS no worse than -47 ps | +0.7 ps | `make place`, R24 | facfc44 |
+| Scan chains | 16, by clock group | 16, flush of the final netlist passes | own check scan_flush, R24 | 06db4aa |
+| Global route | no overflow, timing nearly met | 0 overflow, -5.8 ps at SS after repair, 35 gcells over 80% of their tracks (R23: 36, R12: 995) | `make grt`, R24 | 787bbf1 |
+| Detailed routing | no violation | 0, in the first routing (39 passes) and in the ECO's routing of every net (39 passes); R23 1, R12 4,974 | `signoff run` routing, R24 | 06db4aa |
+| Timing on the flow's extraction | not negative | after the ECO's routing setup -12.9 ps at SS, hold -4.2 ps at FF; after the threshold-voltage swaps setup +3.5 ps at SS, hold +6.2 / +10.6 ps at FF (func / shift) | `make eco`, R24 | 9f43319 |
+| clk_core insertion, SS | at most 350 ps | 390.7 ps, both modes (sign-off parasitics; R23 408.9 ps, R12 518.7 ps); three tree structures miss (signoff/pending) | own clock check, R24 | 06db4aa |
+| clk_div2 / clk_div4 insertion, SS | at most 420 ps | 377.4 / 429.5 ps func, 360.1 / 421.6 ps shift; clk_div4 misses (R23 413.3 / 410.5 ps, R12 466.2 / 537.0 ps) (signoff/pending) | own clock check, R24 | 06db4aa |
+| Skew in a domain, SS | at most 80 ps | 49.8 / 16.2 / 49.7 ps on clk_core / clk_div2 / clk_div4 (sign-off parasitics); R12 98.0 ps on clk_core | own clock check, R24 | 06db4aa |
+| Crossing skew, SS | at most 80 ps | func 64.3 ps grid, 13.9 ps serializer; shift 56.4 / 29.4 ps (R12: 88.8 grid, 145.7 serializer in shift) | own clock check, R24 | 06db4aa |
+| Setup, sign-off | not negative | func +3.6 ps at SS (estimate), +255.3 ps at TT, +337.1 ps at FF; shift +575.5 ps at SS; R23 +1.1 ps, R12 -22.4 ps | `signoff run`, R24 | 06db4aa |
+| Hold, sign-off | not negative | func +6.2 ps at FF, +18.1 ps at SS; shift +8.9 ps at FF, +26.1 ps at SS (estimate); R23 -3.9 ps at FF, R12 shift -56.2 ps on 848 endpoints | `signoff run`, R24 | 06db4aa |
+| Slew, capacitance | within Liberty's limits | pass at SS, TT and FF in both modes (R23: 3 pins over at SS) | `signoff run` electrical, R24 | 06db4aa |
+| Static IR drop | at most 3% a rail | 2.61% (18.3 mV), ir check passes; R12 7.93% / 5.48% | `signoff run`, R24 | 06db4aa |
+| SLVT share of cells | at most 32% | 9.85% in the final layout (9.0% at placement) | own check, R24 | 06db4aa |
+| Uplink stages | exactly two | 257 of 257 bits, 514 flops | own check, R24 | 06db4aa |
+| Power, workload | recorded | 183.0 mW (estimate, typical macro views; R23 183.8 mW) | `signoff run`, R24 | 06db4aa |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL, 25 checks pass; failed: routing, slack, electrical, each only on a pending row with nothing left under it (removed); open: rtl (tool rows) | `make signoff`, R24 | 06db4aa |
+| Release run | SIGNOFF PASS | RELEASE_VERDICT | `signoff run --release`, R24 | 06db4aa |
 
 Timing figures rest on the typical-only fakeram views, which the
 constraints derate by 10%, so every figure from the clock tree on is an
 estimate for the SRAM paths.
 
-![Global-route congestion, run R22](doc/figures/congestion.png)
+![Global-route congestion, run R24](doc/figures/congestion.png)
 
 The congestion map above shows, for each group of 4 x 4 gcells, the busiest
 gcell's route guides against its M2 to M7 tracks (white none, yellow half,
 red all). R12's ring around the uplink fence and R18's spot in the
-corridor's north channel are gone; what is left is a small spot on the
-uplink fence near x = 150 µm and a strip across the corridor's north
-channel at y = 166 µm.
+corridor's north channel are gone. The busiest gcells left lie in the
+uplink corridor's vertical channel at x = 150 to 165 µm, at y = 48 to 76 µm
+and near y = 162 µm, and none of them overflows.
 
 ## 1 Status
 
 RTL freeze: the RTL is frozen at commit 49c5a31. An RTL change needs a
-reason from a report, a review or a failing test. None has been made since;
-DR-16 (a zero-delay ordering difference at one core-to-divided crossing,
-harmless by analysis and by the silicon-order runs) is recorded without an
-RTL change. The outline of the freeze is a locked goal, and the floorplan
-takes it as fixed.
+reason from a report, a review or a failing test. One has been made since:
+DR-16, where the crossing-order simulation found u_fft.alive_q changing at
+shared clk_div4 edges, so that a zero-delay simulation and silicon could
+disagree by one clk_div4 period. fft_busy now leaves u_fft from a register
+written only at the edge that ends core_phase 0 (facfc44); the
+crossing-order check passes, and the bench figures are unchanged. The
+outline of the freeze is a locked goal, and the floorplan takes it as
+fixed.
 
 Closed since R12:
 
@@ -111,8 +114,8 @@ Closed since R12:
   that kept untouched wires stopped on a pin access error, DRT-1231), fill,
   GDS, views and the whole sign-off run. Setup at SS now passes in
   sign-off (+1.1 ps), the lvs shorts are gone, drc and ir pass.
-- The committed views are refreshed from R23 and sign-off's rebuilt check
-  passes on them.
+- The committed views are refreshed from R24's final database and
+  sign-off's rebuilt check passes on them.
 - The clock trees are rebuilt: clock gates copied to their own registers,
   four-way global trees from the entries with no buffer in the uplink
   corridor, delay only at early region roots, a buffer for the root cluster,
@@ -136,33 +139,34 @@ Closed since R12:
 - Four-state simulation with a streamed packet, the crossing-order runs
   (DR-16), mutant survivors analysed (R15), cells per unit in the
   specification, hand-off views, their abstract check and integration
-  notes (draft).
+  notes.
+- The last router violation (R23: M3 spacing at a VSS stack over a flop's
+  SE pin) is gone: R24's first routing and the ECO's routing of every net
+  both reached zero violations, and the ECO moves cells aside at whatever
+  the first routing leaves.
+- Hold at FF and slew after the ECO's routing: FF hold is repaired with 15
+  ps of margin and slew 10% under the limits, and threshold-voltage swaps,
+  which keep every wire, take up what the routing of every net again moves
+  (R24: setup -12.9 to +3.5 ps at SS with 33 cells, hold -4.2 to +6.2 ps at
+  FF with 1). Sign-off's slack and electrical checks pass.
+- clk_ring's far root has repeaters (R23: 346.5 ps of slew at SS).
+- DR-16 fixed in the RTL, and the crossing-order check passes.
+- The integration notes' figures come from a build by `make
+  integration-figures`.
 
 Open (each miss stands in signoff/pending):
 
-- Routing: 1 violation after the ECO's routing, M3 spacing between a VSS
-  rail stack and the scan-enable net net1836, where the SE pin of
-  u_loader.g_pending[4].entry_q[96] lies under an M9 strap's stack column;
-  it stands at the same place after the first routing, so the flop is to be
-  moved off the column on the routed database.
-- Hold at FF: -3.9 ps (func, 5 endpoints) and -0.7 ps (shift, 3 endpoints),
-  all on u_grid.sram_wdata_q[94] to u_sram_g5 wd_in[94], where the ECO's
-  own extraction read +5.1 and +5.3 ps after repair.
-- Slew: 3 pins over 320 ps at SS (worst clkbuf_clk_ring_free_11/A 346.5
-  ps), 1 at TT and FF.
-- The crossings fix (reset ports listed in both modes) and the refreshed
-  views were checked with `--only crossings,rebuilt`, not with a whole run.
-- Clock insertion at SS is over the specification's 350 ps on clk_core
-  (R23 on sign-off parasitics: 408.9 ps in both modes); the divided clocks
-  (413.3 and 410.5 ps) and every skew and crossing skew at SS are within
-  their limits. Three tree structures have missed 350 ps; the best figure
-  and what limits it stand in signoff/pending.
-- DR-16: u_fft.alive_q changes at shared clk_div4 edges in zero-delay
-  simulation; every silicon-order run passes, and the RTL is unchanged.
-- Hand-off: the committed views and the integration notes' figures are
-  R23's (`make integration-figures`); both are to be regenerated from the
-  final build.
-- The cell count is 85,786 at synthesis against the plan's 50,000 (the
+- Clock insertion at SS is over the specification's limits: clk_core
+  390.7 ps against 350 ps in both modes (R23 408.9 ps), and clk_div4 429.5
+  ps func and 421.6 ps shift against 420 ps (R23 410.5 ps, which passed).
+  clk_div2, every skew and crossing skew at SS, and every figure at TT and
+  FF are within their limits. Three tree structures have missed 350 ps,
+  and the best figures and what limits them stand in signoff/pending.
+- The rtl check's two tool rows: 430 registers that synthesis merged,
+  tied or dropped, and 11 SRAM clock pins below copied clock gates
+  (runs/r16_rtl_check.rst); the own check gate_copies stands in for the
+  second. Unchanged on R24 with signoff 1.6d.
+- The cell count is 86,326 at synthesis against the plan's 50,000 (the
   specification's units table gives each unit's count and where the
   difference lies).
 
@@ -193,8 +197,12 @@ The flow stages are make targets, each writing a database under
 build/ilheus_ifft/: `synth`, `floorplan`, `pdn`, `place`, `cts` (port
 buffers, clock trees, setup repair at SS), `hold` (hold repair at FF, func
 then shift), `grt` (global route and setup repair), `route` (detailed
-route), `eco` (hold at FF in both modes, slew, hold and setup at SS on the
-flow's own extraction, then every net routed again from the database's guides), `final` (fill) and `gds` (KLayout stream). A stage reruns
+route), `eco` (hold at FF in both modes with 15 ps of margin, then slew,
+hold and setup at SS on the flow's own extraction, cells at the first
+routing's last violations moved aside, every net routed again from the
+database's guides, and threshold-voltage swaps that keep every wire for
+the last hold and setup misses, timed at SS and FF in both modes), `final`
+(fill) and `gds` (KLayout stream). A stage reruns
 when the content of its inputs changes. `THREADS` (default 8) and
 `DRT_END_ITER` (unset by default, so the detailed router runs to its own
 pass limit of 64; set only to cap a trial run) are part of the stages' inputs, so a run repeats exactly at the same values.

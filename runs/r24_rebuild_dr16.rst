@@ -2,16 +2,16 @@
 .. r24_rebuild_dr16.rst   Rebuild with the DR-16 fix and the ECO's margins
 .. ------------------------------------------------------------------------------
 
-###################################################
+####################################################
 R24 Rebuild with the DR-16 fix and the ECO's margins
-###################################################
+####################################################
 
-Run: ``make gds views THREADS=8`` from an empty build folder, in steps
-(``make route``, then ``make gds views``, then ``make signoff
-SIGNOFF_ARGS=--record``), on the RTL of facfc44 and the flow of 6304f3a. The
-clock tree script (787bbf1) and the ECO script (9f480e6, 6304f3a) were
-committed before their stages started, so every stage ran on the files of
-6304f3a.
+Run: from an empty build folder at 8 threads, ``make route``, then ``make
+gds views``, ``make views-refresh`` and ``make signoff
+SIGNOFF_ARGS=--record``, on the RTL of facfc44. The clock tree script
+(787bbf1), the ECO scripts (9f480e6, 6304f3a) and the threshold-voltage
+step (9f43319) were committed before their stages started, so every stage
+ran on the files of 06db4aa, which adds the refreshed views.
 
 1 Causes and changes
 ====================
@@ -63,6 +63,18 @@ clk_div2    416.7 to 437.7    386.2 to 403.6
 clk_div4    391.9 to 423.6    404.8 to 436.5
 clk_ring    not recorded      153.9 to 180.4
 ==========  ================  ================
+
+The stages to clk_core's earliest and latest sinks, arrival at each pin at
+SS on placement parasitics (5_1_cts.rpt):
+
+::
+
+   earliest: trunk_0 21.1, trunk_1 62.6, node_20 101.3, node_19 193.5,
+             tap_15 254.6, delay_33 289.4, gate u_cg_pair3 region 4 318.3,
+             leaf_144 341.8, u_twiddle_w64.count_q[9] 365.8
+   latest:   trunk_0 21.1, trunk_1 62.6, node_20 101.3, node_14 182.3,
+             tap_13 245.1, delay_393 293.2, gate u_cg_pair5 region 5 326.8,
+             macro_5 362.7, u_sram_d10 clk 403.6
 
 clk_ring's far root got two repeater stages over 298 µm. Hold at FF after
 the tree's repair: +8.4 ps in func, +15.0 ps in shift.
@@ -172,17 +184,10 @@ rtl           open on its two tool rows, unchanged (430 registers, 11 SRAM
               clock pins)
 drc, lvs, ir  pass (drc 0 markers outside the stock rules, ir 2.61%, 18.3
               mV)
-clocks,       pass
-crossings,
-rebuilt, sdc,
-constrained,
-exceptions,
-macros,
-power, bench,
-mutants,
-coverage,
-equiv,
-gatesim
+others        pass: lock, rebuilt, size, structure, design, bench,
+              placement, coverage, crossings, grid, equiv, mutants,
+              parasitics, corners, power, gatesim, exceptions, clocks,
+              constrained, sdc, macros, goals
 ============  ==========================================================
 
 The three rows are removed, and ``signoff run --release`` was run on the
@@ -223,3 +228,23 @@ Against R23, clk_core's latest register is 18.2 ps earlier, and clk_div4's
 against 391.9 ps at the earliest register), and the divider leg alone
 reaches the clk_div4 root buffer at 169 ps. clk_div4 now misses 420 ps by
 9.5 ps in func.
+
+8 Release run
+=============
+
+With the three rows removed, ``signoff run signoff/ilheus_ifft.toml
+--release -j 7 --out build/signoff/release`` on the same build gave SIGNOFF
+FAIL with 29 checks passed. Routing (6 of 6 items), slack (36 of 36) and
+electrical now pass; the only failure is rtl, whose two tool rows the
+release bars do not allow. The release is recorded in
+runs/release_1_0.rst.
+
+9 Unchecked
+===========
+
+The ECO trial on R23's route (section 1) was stopped before its routing
+ended. The threshold-voltage step has no self-test of its own; its result
+is judged by the sign-off run's slack check. A clean clone of the final
+commit was not built through ``make signoff`` separately: the build of this
+record started from an empty folder, and at 0d508fb ``make gds views``
+reran no stage in it.

@@ -25,10 +25,11 @@ routing (no router violation), drc, lvs, setup (+3.6 ps at SS) and hold
 (+6.2 ps at FF) in both modes, slew, ir (2.61%) and clocks. Its verdict
 was SIGNOFF FAIL only because three pending rows (routing, hold at FF,
 slew) had nothing left to fail under them; they are removed. What stays
-open is the rtl check's two tool rows and the specification's 350 ps
-insertion limit on clk_core at SS (own clock check, three tree structures
-tried), both in signoff/pending, so the release run with `--release`
-fails on them (runs/r24_rebuild_dr16.rst, runs/release_1_0.rst).
+open, in signoff/pending, is the rtl check's two tool rows, on which the
+release run with `--release` fails, and clock insertion at SS over the
+specification's limits on clk_core (350 ps) and clk_div4 (420 ps) in the
+own clock check, after three tree structures (runs/r24_rebuild_dr16.rst,
+runs/release_1_0.rst).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -60,7 +61,7 @@ fails on them (runs/r24_rebuild_dr16.rst, runs/release_1_0.rst).
 | Uplink stages | exactly two | 257 of 257 bits, 514 flops | own check, R24 | 06db4aa |
 | Power, workload | recorded | 183.0 mW (estimate, typical macro views; R23 183.8 mW) | `signoff run`, R24 | 06db4aa |
 | Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL, 25 checks pass; failed: routing, slack, electrical, each only on a pending row with nothing left under it (removed); open: rtl (tool rows) | `make signoff`, R24 | 06db4aa |
-| Release run | SIGNOFF PASS | RELEASE_VERDICT | `signoff run --release`, R24 | 06db4aa |
+| Release run | SIGNOFF PASS | SIGNOFF FAIL, 29 checks pass; failed: rtl only (its two tool rows, which the release bars do not allow); routing, slack and electrical pass | `signoff run --release`, R24 | 06db4aa |
 
 Timing figures rest on the typical-only fakeram views, which the
 constraints derate by 10%, so every figure from the clock tree on is an

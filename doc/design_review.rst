@@ -264,7 +264,7 @@ The findings, their fixes and the tests that cover them are listed below.
        zero-delay runs (alive_q had changed at 15 at commit 70078e4); all 22
        runs pass with the same figures (commit facfc44)
    * - DR-17
-     - The plan put the grid macros in index order, G0/G1 to G6/G7. Each
+     - The architecture put the grid macros in index order, G0/G1 to G6/G7. Each
        sample of a grid word is read from one of two candidate macros, G(k)
        and G(k+4), which then stood two pairs apart, and synthesis builds
        each read-data bit's multiplexer from gates that take one lane of
@@ -276,7 +276,7 @@ The findings, their fixes and the tests that cover them are listed below.
      - high
      - The two candidates of each sample face each other across one
        channel: G0/G4, G1/G5, G2/G6 and G3/G7, and the uplink corridor runs
-       over G2 and G6 (flow/floorplan.tcl). The plan's names and the
+       over G2 and G6 (flow/floorplan.tcl). The architecture's names and the
        corridor's place are kept.
      - ``make grt`` congestion map (R20, R22, R23) and detailed routing
        (R23)

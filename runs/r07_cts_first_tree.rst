@@ -71,7 +71,7 @@ The hold misses are clk_core to clk_div4 scan hops (for example load_cmd SI
 pins, about -160 ps). With both corners loaded the divided clocks take the
 slow corner's divider delay at FF, which the closing notes of the sign-off
 tool also describe, so they must be judged with the fast corner alone before
-more repair is spent on them. The clock structure needs the plan's M7 trunk
+more repair is spent on them. The clock structure needs the architecture's M7 trunk
 from the west edge to the clock gates, with the leaves built below it by
 clock_tree_synthesis -clk_nets, so that clk_core meets 350 ps and the divided
 roots can start beside it. Repair also strung about 40 rebuffer cells on one

@@ -70,5 +70,5 @@ against 420 ps. The table is in runs/r24_rebuild_dr16.rst, section 7.
   the own check gate_copies stands in for the second row.
 * Clock insertion at SS over the specification's limits on clk_core and
   clk_div4, after three tree structures.
-* The cell count, 86,326 at synthesis against the plan's estimate of about
-  50,000 (the specification's units table).
+* The cell count, 86,326 at synthesis against the requirements' figure of
+  about 50,000 (the specification's units table).

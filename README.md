@@ -167,7 +167,7 @@ Open (each miss stands in signoff/pending):
   tied or dropped, and 11 SRAM clock pins below copied clock gates
   (runs/r16_rtl_check.rst); the own check gate_copies stands in for the
   second. Unchanged on R24 with signoff 1.6d.
-- The cell count is 86,326 at synthesis against the plan's 50,000 (the
+- The cell count is 86,326 at synthesis against the requirements' figure of about 50,000 (the
   specification's units table gives each unit's count and where the
   difference lies).
 

@@ -190,9 +190,9 @@ lock,design,bench,mutants,coverage`, the model's self-check and its failure
 on a broken model, the flow through placement with scan stitching, the flow
 checks, the floorplan check and its failure on a broken database, the scan
 flush through all 16 chains and its failure on a swapped chain order, and
-`signoff run --early` on the placed database. From a clean clone with an
-empty HOME it took 35 min 37 s at 8 threads (commit f4b5ec7, beside
-the own checks of R23).
+`signoff run --early` on the placed database. From a clean clone of commit
+0d508fb with an empty HOME it took 28 min 6 s at 8 threads, and its
+placement report equalled R24's.
 
 The flow stages are make targets, each writing a database under
 build/ilheus_ifft/: `synth`, `floorplan`, `pdn`, `place`, `cts` (port

@@ -4,7 +4,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 
-read_db $build_dir/6_vt.odb
+read_db $build_dir/6_patch.odb
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------

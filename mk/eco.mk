@@ -2,9 +2,10 @@
 # eco.mk   Timing ECO steps on the routed database
 # ------------------------------------------------------------------------------
 
-.PHONY: eco
+.PHONY: eco patch
 
-eco: $(BUILD)/6_vt.odb
+eco:   $(BUILD)/6_vt.odb
+patch: $(BUILD)/6_patch.odb
 
 ECO_FILES := flow/eco.tcl scripts/eco_route.sh flow/corners.tcl $(COMMON_FILES) constraints/func.sdc constraints/shift.sdc
 
@@ -86,3 +87,53 @@ $(BUILD)/6_vt.odb: $(BUILD)/6_vt.stamp | $(REPORTS) $(LOGS)
 	    || { tail -20 $(LOGS)/6_vt_time_$${corner}_$$mode.log; exit 1; }; \
 	done
 	@grep -h -e '^#' -e '_ps' $(REPORTS)/6_eco_timed_*.rpt
+
+# ------------------------------------------------------------------------------
+# Patch: hold at FF once more, and routing of the touched nets only
+# ------------------------------------------------------------------------------
+
+# After the swaps, hold at FF in func and in shift is repaired again with a
+# margin of 5 ps, each step on flow/eco.tcl's extraction of its input, and
+# only the nets on the cells that the steps add are routed again (see
+# flow/patch.tcl). Its extraction, 6_patch.spef, is the one that the views
+# use; the result is timed at SS and FF in both modes into reports/patch.
+PATCH_FILES := flow/patch.tcl flow/eco.tcl flow/corners.tcl $(COMMON_FILES) constraints/func.sdc constraints/shift.sdc
+
+$(BUILD)/6_6_patch_hold_func.stamp: $(BUILD)/6_vt.odb FORCE
+	$(call stamp,$< $(PATCH_FILES),THREADS=$(THREADS))
+
+$(BUILD)/6_7_patch_hold_shift.stamp: $(BUILD)/6_6_patch_hold_func.odb FORCE
+	$(call stamp,$< $(PATCH_FILES),THREADS=$(THREADS))
+
+$(BUILD)/6_patch.stamp: $(BUILD)/6_7_patch_hold_shift.odb FORCE
+	$(call stamp,$< $(PATCH_FILES),THREADS=$(THREADS))
+
+define patch_step
+$(BUILD)/$(1).odb: $(BUILD)/$(1).stamp | $(REPORTS) $(LOGS)
+	@echo "patch      $(2)"
+	@ECO_STEP=extract ECO_INPUT=$(3) ECO_SPEF=6_patch_$(2).spef $(OPENROAD_RUN) flow/eco.tcl \
+	  > $(LOGS)/$(1)_extract.log 2>&1 || { tail -20 $(LOGS)/$(1)_extract.log; exit 1; }
+	@PATCH_STEP=$(2) PATCH_SPEF=6_patch_$(2).spef /usr/bin/time -f "%e s" -o $(LOGS)/$(1).time \
+	  $(OPENROAD_RUN) flow/patch.tcl > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
+	@grep -h -e '_ps' -e 'buffers_added' $(REPORTS)/6_patch_$(2).rpt
+endef
+
+$(eval $(call patch_step,6_6_patch_hold_func,hold_func,6_vt.odb))
+$(eval $(call patch_step,6_7_patch_hold_shift,hold_shift,6_6_patch_hold_func.odb))
+
+$(BUILD)/6_patch.odb: $(BUILD)/6_patch.stamp | $(REPORTS) $(LOGS)
+	@echo "patch      route"
+	@PATCH_STEP=route /usr/bin/time -f "%e s" -o $(LOGS)/6_patch.time \
+	  $(OPENROAD_RUN) flow/patch.tcl > $(LOGS)/6_patch.log 2>&1 || { tail -20 $(LOGS)/6_patch.log; exit 1; }
+	@grep -h -e 'nets_routed' -e 'drc_violations' $(REPORTS)/6_patch_route.rpt
+	@ECO_STEP=extract ECO_INPUT=6_patch.odb ECO_SPEF=6_patch.spef \
+	  $(OPENROAD_RUN) flow/eco.tcl > $(LOGS)/6_patch_extract.log 2>&1 || { tail -20 $(LOGS)/6_patch_extract.log; exit 1; }
+	@mkdir -p $(REPORTS)/patch
+	@for timing in slow:func fast:func fast:shift slow:shift; do \
+	  corner=$${timing%:*}; mode=$${timing#*:}; \
+	  REPORT_DIR=$(REPORTS)/patch ECO_STEP=time ECO_INPUT=6_patch.odb ECO_SPEF=6_patch.spef \
+	    ECO_CORNER=$$corner ECO_MODE=$$mode \
+	    $(OPENROAD_RUN) flow/eco.tcl > $(LOGS)/6_patch_time_$${corner}_$$mode.log 2>&1 \
+	    || { tail -20 $(LOGS)/6_patch_time_$${corner}_$$mode.log; exit 1; }; \
+	done
+	@grep -h -e '^#' -e '_ps' $(REPORTS)/patch/6_eco_timed_*.rpt

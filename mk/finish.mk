@@ -29,7 +29,7 @@ routed-image: $(ROUTED_IMAGE)
 # Input stamps
 # ------------------------------------------------------------------------------
 
-$(BUILD)/6_final.stamp: $(BUILD)/6_vt.odb FORCE
+$(BUILD)/6_final.stamp: $(BUILD)/6_patch.odb FORCE
 	$(call stamp,$< flow/finish.tcl $(COMMON_FILES),FILL_DECAP=$(FILL_DECAP))
 
 $(BUILD)/6_gds.stamp: $(BUILD)/6_final.odb FORCE

@@ -55,12 +55,12 @@ views-rebuilt: $(VIEW_COMMITTED)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only rebuilt -j $(THREADS) --out build/signoff/rebuilt
 
 # The kit has one set of extraction rules, so the three corners share the
-# extraction of the ECO's last step. Made the same way, the R12 route read
+# extraction of the patch stage, the last to change wires. Made the same way, the R12 route read
 # sign-off's FF hold figures exactly. The views are then built ahead of the
 # sign-off run, whose rebuilt check compares them with the committed ones.
-$(VIEW_SPEF_DIR)/%.spef: $(BUILD)/6_eco.odb
+$(VIEW_SPEF_DIR)/%.spef: $(BUILD)/6_patch.odb
 	@mkdir -p $(dir $@)
-	cp $(BUILD)/6_eco.spef $@
+	cp $(BUILD)/6_patch.spef $@
 
 # ------------------------------------------------------------------------------
 # Layout and parasitics

@@ -122,7 +122,9 @@ build/ilheus_ifft/. They are `synth`, `floorplan`, `pdn`, `place`, `cts`
 (port buffers, clock trees, setup repair at SS), `hold` (hold repair at FF,
 func then shift), `grt` (global route and setup repair), `route` (detailed
 route), `eco` (repairs on the flow's own extraction, routing of every net
-again, threshold-voltage swaps), `final` (fill) and `gds` (KLayout stream).
+again, threshold-voltage swaps), `patch` (hold at FF once more after the
+swaps, with only the touched nets routed again), `final` (fill) and `gds`
+(KLayout stream).
 A stage reruns when the content of its inputs changes. `THREADS` (default 8)
 and `DRT_END_ITER` (unset, so the router runs to its own limit of 64 passes)
 are among those inputs, so a run repeats exactly at the same values.

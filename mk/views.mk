@@ -22,8 +22,10 @@ VIEW_SPEFS    := $(foreach corner,SS TT FF,$(VIEW_SPEF_DIR)/$(corner).spef)
 VIEW_CUT_func  :=
 VIEW_CUT_shift := scan_en
 
-# The rewritten SDCs are kept for reading.
-.SECONDARY: $(foreach run,$(VIEW_RUNS),$(VIEWS_DIR)/sdc/$(run).sdc) \
+# The rewritten SDCs are kept for reading, and the parasitics, which make
+# would otherwise delete as intermediate files and copy again at the next
+# call, rebuilding every timing abstract after them.
+.SECONDARY: $(VIEW_SPEFS) $(foreach run,$(VIEW_RUNS),$(VIEWS_DIR)/sdc/$(run).sdc) \
             $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/sdc/slews_$(corner).tcl)
 
 view_mode   = $(firstword $(subst _, ,$(1)))

@@ -9,8 +9,9 @@ first review and DR-11 to DR-15 from a second one. Both reviews worked by
 reading. DR-16 came from the crossing-order simulation of section 5, and DR-17 from
 the routing of runs R18 and R20a. DR-18 to DR-30 come from a review of the
 fourth clock tree, which read only the requirements and the specification's
-sections 10 and 11.5 at commit 9fd51c7 and worked cases through them. Every fix below is part of the Ilheus-IFFT specification and
-interface. The status of a row names the run that passed it, or stays planned
+sections 10 and 11.5 at commit 9fd51c7 and worked cases through them. DR-31
+came from sign-off's drc check on run R27. Every fix below is part of the
+Ilheus-IFFT specification and interface. The status of a row names the run that passed it, or stays planned
 until the run that covers it has a result.
 
 ==========
@@ -299,7 +300,9 @@ The findings, their fixes and the tests that cover them are listed below.
        check measures every crossing pair's skew.
      - own check clock_skew, crossing skew at SS, TT and FF in both modes
        (R27)
-     - planned: R27
+     - passed: R27 (``make signoff``, sign-off's parasitics): grid 32.4 /
+       37.5 ps and serializer 29.8 / 29.8 ps at SS in func / shift, at most
+       51.0 ps at TT and FF
    * - DR-19
      - The trial tree reads 350.3 ps on clk_core at placement, at the 350 ps
        limit, and six of its stages are over their budgets by 3 to 9 ps.
@@ -308,7 +311,8 @@ The findings, their fixes and the tests that cover them are listed below.
        parasitics than at placement, and the double-width rule shows only in
        routed parasitics.
      - own check clock_skew at SS on sign-off's parasitics (R27)
-     - planned: R27
+     - failed: R27 reads 373.7 ps on clk_core, 23.7 ps over; it stands in
+       signoff/pending
    * - DR-20
      - The stage table did not add up: the budget column summed to 321 ps
        against 320, and R24's column counted its gate row twice.
@@ -324,7 +328,10 @@ The findings, their fixes and the tests that cover them are listed below.
      - Distances restated from the floorplan: 250 to 270 µm from the root
        along the axes, covered by hops of 120, 60, 40 and 30 µm.
      - reading of section 11.5; hop lengths in the CTS database (R27)
-     - passed (text); planned: R27 (hop lengths)
+     - passed (text); failed (hop lengths): on R27 the latest clk_core
+       register hangs from a level-1 node 151 µm from the root, a 73 ps
+       hop against 120 µm and 55 ps (R27 record, section 2), one cause of
+       clk_core's insertion miss in signoff/pending
    * - DR-22
      - A size cap on the k-means groups pushes roots past their nearest tap,
        so a far root can exceed the 40 µm tap hop and become the latest sink,
@@ -335,7 +342,9 @@ The findings, their fixes and the tests that cover them are listed below.
        clock tree stage.
      - 5_1_cts.rpt latest-sink stages and the tap-to-root distances of the
        CTS database (R27)
-     - planned: R27
+     - partly: R27's latest-sink stages were read (tap to region root 53.7
+       ps against 40 ps, no delay buffer on the path, R27 record section
+       2); the tap-to-root distances were not listed
    * - DR-23
      - The G2/G6 grid SRAMs at the north end of the corridor are crossings
        with clk_div4 write registers, and a tap for them in the corridor
@@ -346,7 +355,9 @@ The findings, their fixes and the tests that cover them are listed below.
        capacity in R24's global route).
      - own check crossing skew at the grid; global-route congestion map and
        router violations in the corridor (R27)
-     - planned: R27
+     - passed: R27's global route left no overflow (28 gcells over 80%
+       of their tracks, R24 35), every routing ended with no violation, and
+       the grid crossing skew is in DR-18's row
    * - DR-24
      - An SRAM gate's clock pin is earlier than the leaf sinks, and its
        enable comes from other registers, so the gate's enable timing is a
@@ -356,7 +367,11 @@ The findings, their fixes and the tests that cover them are listed below.
        (gating) in both modes; the per-SRAM gates take the same enable as
        their pair's gate.
      - signoff run slack, gating items (R27)
-     - planned: R27
+     - passed: sign-off's slack check has no item of its own for gating;
+       it times each clock gate's ENA pin as a setup and hold endpoint
+       (170 ENA pins, each with a setup and a hold row, in its func SS
+       table), and passed 36 of 36 items
+       in both modes at SS, TT and FF on R27 (``make signoff``)
    * - DR-25
      - The divider leg was described for clk_div4 only, and whether the
        divide-by-4 flop ripples from the divide-by-2 flop was not said.
@@ -373,7 +388,8 @@ The findings, their fixes and the tests that cover them are listed below.
      - None in the structure; the shift mode is measured at every corner.
      - own check clock_skew in shift at SS, TT and FF; sign-off hold in shift
        at FF (R27)
-     - planned: R27
+     - passed: R27's shift crossing skews are at most 50.1 ps (FF), and
+       sign-off's hold in shift at FF reads +10.1 ps
    * - DR-27
      - There is no skew budget at FF, where padding sized at SS and the
        divider's cells scale differently.
@@ -381,7 +397,8 @@ The findings, their fixes and the tests that cover them are listed below.
      - The limits apply at SS; TT and FF are measured against the same
        limits.
      - own check clock_skew at TT and FF in both modes (R27)
-     - planned: R27
+     - passed: R27 at TT and FF in both modes, skews at most 49.3 ps and
+       crossing skews at most 51.0 ps
    * - DR-28
      - Whether the budgets include the 5% derate was not said; on non-common
        paths of about 690 ps the derate is about 35 ps.
@@ -397,7 +414,7 @@ The findings, their fixes and the tests that cover them are listed below.
      - Section 11.5 now says that both take the tool's own tree; the own
        check reports their skew.
      - own check clock_skew (R27)
-     - planned: R27
+     - passed: R27 at SS, clk_div2 8.8 ps and clk_ul 6.6 ps of skew
    * - DR-30
      - The layers' resistances had no source, and the middle band's extent
        was not given.
@@ -406,6 +423,22 @@ The findings, their fixes and the tests that cover them are listed below.
        and gives the band as y = 88 to 131 µm.
      - reading of section 11.5
      - passed
+   * - DR-31
+     - The plan gives the long clock hops double width and spacing on M6 or
+       M7. 64 nm is an even multiple of the layers' 32 nm minimum width,
+       which the kit's deck forbids (M6.W.3, M7.W.3), and the LEF's width
+       table for M6 lists 32, 160, 288, 416 and 544 nm only. Sign-off's drc
+       check failed R27's first patched layout on 28 and 6 such wire ends.
+     - high
+     - The patch stage's first step sets the rule's M6 and M7 width to the
+       layers' own and keeps the doubled spacing, so every routed shape
+       shrinks inside its old one (flow/patch.tcl, fd9128c). The clock tree
+       stage still creates the rule at double width, which routing needs on
+       no layer; a rebuild from the clock tree stage should create it with
+       doubled spacing alone.
+     - signoff run drc on the patched layout (R27)
+     - passed: drc 3 of 3 items on R27 after the rule step (``make
+       signoff``, SIGNOFF PASS); the rule in flow/cts.tcl is unchanged
 
 =============
 2 Bench runs

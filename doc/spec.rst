@@ -1038,7 +1038,10 @@ as a root-to-level-1 hop of up to 120 µm (100 µm in the budget of release
 drives no register is routed on M6 and M7, whose 12.5 and 11.9 Ω a
 micrometre at minimum width (the kit's RC table, which the flow reads)
 against M5's 19.3 Ω make those hops fit, and the trunk and node nets take
-twice the width and spacing. The table below gives the budget of the latest
+twice the spacing at the layers' own width: the kit's rules allow no even
+multiple of the minimum width on M6 and M7 (DR-31), so the double width
+with which the clock tree stage routes them is narrowed after routing. The
+table below gives the budget of the latest
 clk_core sink at SS stage by stage, from the kit's SS Liberty and the M6
 and M7 wire, beside what run R24 and the fourth tree's trial read at that
 stage. All three are arrival times with the constraints' 5% late derate on

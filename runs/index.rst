@@ -320,13 +320,17 @@ has no figure. A dash means the stage was not reached.
      - \-
      - r26_cts_fourth_structure.rst
    * - R27
-     - 9fd51c7 to placement, 4d27ca2 to global route, e147545 to the GDS
-     - GDS; sign-off not yet run
-     - +2.8 (flow's extraction, SS, func)
-     - 0.0
-     - -1.5 func, +0.8 shift at FF (flow's extraction)
+     - 9fd51c7 to placement, 4d27ca2 to global route, e147545 to the swaps,
+       fd9128c patch, 87c984c views (release 1.1)
+     - whole sign-off run under ``make signoff``: SIGNOFF PASS, 29 checks
+       pass; release run: SIGNOFF PASS, 30 pass; own clock check at SS
+       open (clk_core 373.7 ps, pending)
+     - +2.3 (sign-off, SS, func)
+     - 0
+     - +10.1 func, +10.1 shift at FF (sign-off)
      - 0 (28 gcells over 80%)
-     - 0 after the first routing (38 passes) and after the ECO's (22)
-     - 97,478 (logic, after fill)
-     - 13,604.9 µm² of logic cells (flow's fill report)
+     - 0 after the first routing (38 passes), the ECO's (22) and the
+       patch's (2 nets); drc 0
+     - 97,479 (sign-off)
+     - 55.6% (13,604.9 µm², sign-off)
      - r27_release_1_1_build.rst

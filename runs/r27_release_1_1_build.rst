@@ -11,9 +11,11 @@ folder on 9fd51c7, stopped during global routing and started again from the
 clock tree stage on 4d27ca2 (section 2), and stopped again in detailed
 routing and started from there on 1b4c9aa (section 4). The ECO stages ran on
 the flow of e147545, which drops a now needless copy of the routing fix
-from flow/eco.tcl, so every stage's content stamp matches the files of
-e147545. The build was stopped while the views were built, and no whole
-sign-off run was made.
+from flow/eco.tcl. The patch stage (section 6) was added after the swaps
+and ran on fd9128c, the views were refreshed at 87c984c, and ``make
+signoff`` then reran no layout stage (section 7): every stage's content
+stamp matches the flow files of fd9128c. This layout is release 1.1
+(runs/release_1_1.rst).
 
 1 Changes since R24
 ===================
@@ -194,57 +196,171 @@ The routed layout (``scripts/routed_image.py`` on 6_final.gds):
 .. image:: ../doc/figures/routed_r27.png
    :alt: Routed layout of run R27
 
-6 Clock check on the routed layout
-==================================
+6 Patch after the swaps
+=======================
 
-The own clock check (scripts/clock_skew.tcl) ran on 6_final.odb with the
-ECO's extraction (6_eco.spef, the parasitics that the views also use) at
-every corner and in both modes, outside make. Sign-off has not extracted
-this layout yet, so these are not the figures of the own checks under
-``make signoff``.
+The patch stage (flow/patch.tcl) repairs hold at FF once more on the
+swapped database, in func and then in shift, each step on the flow's
+extraction of its input and with a margin of 5 ps, and routes again only
+the nets on the cells that it adds, keeping every other wire. Its first
+version (commit cba9ce5) added one buffer and closed hold; sign-off's
+release run on that layout then failed only its drc check (section 8):
+
+.. code-block:: text
+
+   fail rule/M6.W.3: 28 of 'M6 vertical width may not be an even integer
+   multiple of its minimum width' at (75.88, 114.96) ... and 25 more
+   fail rule/M7.W.3: 6 of 'M7 horizontal width may not be ...' at
+   (259.22, 167.79) ... and 3 more
+
+The clock tree stage gives the nine trunk and node nets the rule
+clock_skeleton at twice the width and spacing (flow/cts.tcl). 64 nm is an
+even multiple of M6's and M7's 32 nm, which the deck forbids, and the LEF's
+width table for M6 lists 32, 160, 288, 416 and 544 nm only. A first step of
+the stage, added in fd9128c, now sets the rule's M6 and M7 width to the
+layers' own 32 nm and keeps its 64 nm spacing: each wire keeps its centre
+line and its ends, so its shape lies inside the one that was routed and no
+spacing to a neighbour shrinks. A probe of that change on the first
+version's database read setup at SS in func +2.3 ps (+2.8 ps before) and
+unchanged hold on the flow's extraction. The stage then ran again from the
+swapped database:
+
+==========================  =====================================================
+Step                        Result
+==========================  =====================================================
+rule                        M6 and M7 width 64 nm to 32 nm, spacing 64 nm, on
+                            the 9 nets that carry the rule
+hold at FF, func            one BUFx2 (RVT), hold21265 at (108.4, 182.8) µm, in
+                            front of wd_in[32] of u_grid.u_sram_g1: -1.8 ps to
+                            +10.1 ps
+hold at FF, shift           nothing to repair (+10.1 ps)
+routing                     2 nets; no violation after the router's first pass,
+                            which checks every region with the narrowed wires
+                            in place
+==========================  =====================================================
+
+The routing step took 12 min 33 s, 6 min 40 s of it in the router's first
+pass and the rest in pin access and track assignment of the whole layout. On the flow's extraction of the patched layout
+(reports/patch/6_eco_timed_*.rpt):
+
+================  ==============  ==============
+Corner and mode   before (ps)     after (ps)
+================  ==============  ==============
+setup, SS func    +2.8            +2.3
+setup, SS shift   +535.6          +535.6
+hold, FF func     -1.5            +10.1
+hold, FF shift    +0.8            +10.1
+hold, SS func     +25.5           +25.8
+hold, SS shift    \-              +28.9
+================  ==============  ==============
+
+The shift figure of +0.8 ps was the same endpoint. Fill then brought the
+layout to 97,479 logic cells, 9,763 taps and 914,469 fillers, 55.6% of the
+core without fill. The routed picture is unchanged at its scale.
+
+7 Sign-off and own checks
+=========================
+
+After the patch stage the views were built and refreshed (87c984c), and
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in the same build folder
+reran no layout stage. Its whole sign-off run (build/signoff/full) gave::
+
+   SIGNOFF PASS ilheus_ifft: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+with setup +2.3 ps at SS in func, hold +10.1 ps at FF in func and in
+shift, drc 3 of 3 items, routing, electrical, clocks, ir and power passing.
+``signoff run --release -j 7`` on the same files (build/signoff/release),
+which ran beside the own checks, gave::
+
+   SIGNOFF PASS ilheus_ifft: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The own checks of ``make signoff`` (build/signoff/own_checks.txt):
+
+=========================  ======  ==============================================================
+Check                      Result  Detail
+=========================  ======  ==============================================================
+signoff_run                PASS    SIGNOFF PASS, 29 passed
+floorplan                  PASS    15 items, starting utilization 51.72%, aspect ratio 1.500
+scan_flush                 PASS    16 chains
+fourstate                  PASS    7 outputs known at every judged edge after reset
+clock_skew, SS func        OPEN    clk_core 373.7 ps against 350 ps (signoff/pending)
+clock_skew, SS shift       OPEN    clk_core 373.7 ps against 350 ps (signoff/pending)
+clock_skew, TT and FF      PASS    both modes
+slvt_share                 PASS    9,919 of 97,479 standard cells, 10.18% (limit 32%)
+uplink_stages              PASS    257 of 257 bits, 514 flops
+sdc_clocks                 PASS    8 readings of 2 files
+crossing_order             PASS    22 runs, no judged source changed at a shared edge
+shift_hops                 PASS    13,106 register clock pins clocked, 12,959 hops and 32 chain
+                                   ends timed for hold at FF
+gate_copies                PASS    127 gate copies with their gate's sources, 11 SRAM clock pins
+                                   below their RTL gate
+abstract, 4 runs           PASS    1,654 of 1,654 port checks within 8 ps in each of func and
+                                   shift at SS and FF
+=========================  ======  ==============================================================
+
+The own clock check on sign-off's parasitics, at each corner (ps):
 
 ===================================  ===========  ===========  ==========  ==========
 Figure                               SS func      SS shift     TT func     FF func
 ===================================  ===========  ===========  ==========  ==========
-clk_core insertion (limit 350)       373.4        373.4        306.0       271.4
-clk_div4 insertion (limit 420)       360.0        354.8        277.1       236.2
+clk_core insertion (limit 350)       373.7        373.7        306.2       271.7
+clk_div4 insertion (limit 420)       359.7        354.5        277.0       236.2
 clk_div2 insertion (limit 420)       360.5        354.9        270.9       222.7
-skew clk_core / div2 / div4 (80)     56.1 / 8.8   56.1 / 8.8   49.0 / 8.1  46.2 / 8.2
-                                     / 36.6       / 36.6       / 30.6      / 30.2
-crossing, grid SRAMs (80)            32.0         37.2         42.7        48.5
-crossing, serializer (80)            29.7         29.7         37.5        50.8
+skew clk_core / div2 / div4 (80)     56.4 / 8.8   56.4 / 8.8   49.3 / 8.1  46.5 / 8.2
+                                     / 36.4       / 36.4       / 30.6      / 30.3
+crossing, grid SRAMs (80)            32.4         37.5         43.1        48.8
+crossing, serializer (80)            29.8         29.8         37.8        51.0
 ===================================  ===========  ===========  ==========  ==========
 
-TT shift and FF shift pass with the figures of their func columns within
-1.1 ps. Against R24 on sign-off's parasitics (clk_core 390.7 ps, clk_div4
-429.5 ps func and 421.6 ps shift), clk_div4 now passes and clk_core is 17
-ps shorter but still 23 ps over its limit. On the routed layout clk_core
-reads 3.9 ps more than at global route with placement parasitics, where
-R24 read 13 ps less: the estimate already takes the M6 and M7 wire.
+Against R24 on sign-off's parasitics (clk_core 390.7 ps, clk_div4 429.5 ps
+func and 421.6 ps shift), clk_div4 now passes and clk_core is 17.0 ps
+shorter but 23.7 ps over its limit; it stands in signoff/pending. Before
+the patch stage, on the flow's own extraction of the ECO's layout, clk_core
+read 373.4 ps. On the routed layout
+clk_core reads 4.2 ps more than at global route with placement parasitics,
+where R24 read 13 ps less: the estimate already takes the M6 and M7 wire.
 
-Sign-off timed the layout with ``signoff run --only
-parasitics,slack,clocks,electrical`` (out folder build/signoff/r27_timing):
-electrical passed 13 of 13 items, parasitics 3 of 3 and clocks 34 of 34,
-and slack passed 35 of 36 items, with setup at +2.8 ps (func, SS). The one
-miss is the same path as on the flow's extraction:
+Before the patch stage, sign-off's ``--only
+parasitics,slack,clocks,electrical`` on the ECO's layout (out folder
+build/signoff/r27_timing) had passed 35 of 36 slack items; the one miss was
+the path that the patch repaired:
 
 .. code-block:: text
 
    fail hold/func/FF: -0.001497 ns (at least 0), u_grid.sram_wdata_q[32]$_DFF_P_/QN
    to u_grid.u_sram_g1.g_macro.u_macro/wd_in[32]; 1 of 27532 endpoints miss
 
-7 What failed or went unchecked
+Sign-off's mutants check passed with 26 of 30 and 18 of 20 caught, as in
+release 1.0. Its survivors are R15's known ones (2, 3, 4, 94 and 98) and
+number 18, u_out.pair_data_q[2] inverted in rtl/ifft_out_serializer.sv,
+whose proof gave no verdict within its limit in each run of this session
+(the release runs and ``.ci/run`` from a clean clone of fd9128c, each with
+other runs on the machine). At a766f0a, with the same RTL and bench, the
+draw's mutant 18 was another one (line 113, caught), so the proof had then
+set this one aside. A run with mutant 18 on (``+signoff_mutant=18``,
+test=workload) passed. Read from the mutated netlist, the likely reason is
+this: the mutant turns the register's hold path into a toggle. The pair register is written in the middle of a clk_div2 period,
+and in the zero-delay simulation the clk_div2 registers sample it after
+the clk_core registers have taken the edge that ends the period, by which
+time the toggle has turned the bit back, so no port shows it. In silicon
+the skid registers would take the inverted bit. No bench run was found
+that shows it at the ports, and no test was added.
+
+8 What failed or went unchecked
 ===============================
 
-* The whole sign-off run, the release run and the own checks under ``make
-  signoff`` have not run on this layout, and the views are not refreshed
-  from it; of sign-off's checks only parasitics, slack, electrical and
-  clocks ran, besides rtl, equiv, structure and crossings on the clock-tree
-  database.
-* Hold at FF in func reads -1.5 ps on one path on the flow's extraction
-  (section 5).
-* clk_core insertion at SS, 373.4 ps against 350 ps, after four tree
-  structures.
+* clk_core insertion at SS, 373.7 ps against 350 ps on sign-off's
+  parasitics, after four tree structures (signoff/pending).
+* Sign-off's release run on the first patched layout failed drc on the
+  clock skeleton's wire width (section 6); the rule step fixed the layout,
+  but flow/cts.tcl still creates the rule at double width (DR-31), so a
+  rebuild from the clock tree stage depends on the patch stage for it.
+* Sign-off's drc check ran its deck on 146 of the die's 726 windows, as it
+  draws them; the other windows were not checked.
+* Mutant 18 survives; no bench run shows it at the ports (section 7).
 * The spares were placed before global placement. A version that adds them
   after global placement, which left the placement of a trial build
   unchanged, was not used in this build.
+* No ``make signoff`` from a clean clone of the release commit was run; the
+  build started from an empty folder and was restarted from three stages
+  on committed files.

@@ -15,74 +15,76 @@ level, `ilheus_ifft`, in ASAP7 at 1.0625 GHz with 22 SRAM macros and five
 clocks, and is taken from SystemVerilog to GDS by the project's own Yosys and
 OpenROAD scripts.
 
-<img src="doc/figures/routed.png" alt="Routed layout of run R24" width="480">
+<img src="doc/figures/routed.png" alt="Routed layout of run R27, release 1.1" width="480">
 
 ## 1 Targets and results
 
 The table gives each target against its latest figure, with the run and
-commit that measured it. Release 1.0 is the layout of run R24. Run R27, the
-build of release 1.1 on the current RTL and flow, has reached the GDS and
-has not yet been through sign-off, so the sign-off figures are still release
-1.0's, and R27's routed figures come from the flow's own extraction. Timing figures rest on the
+commit that measured it. Release 1.1 is the layout of run R27, whose
+sign-off runs were made on commit 87c984c (layout and views; every stage's
+content stamp matches the flow files of fd9128c). Timing figures rest on the
 typical-only fakeram views, which the constraints derate by 10%, so every
 figure from the clock tree on is an estimate for the SRAM paths.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| IFFT input rate, workload (bench_ifft_msps) | at least 918 Msps | 987.2 Msps | `make ci` from a clean clone | a766f0a |
-| Mixed sizes rate (bench_mixed_msps) | recorded | 982.9 Msps | `make ci` from a clean clone | a766f0a |
-| Testbench runs | all pass | 16 of 16 items | `make ci` from a clean clone | a766f0a |
-| Mutants, all modules | at least 26 of 30 | 27 of 30 | `make ci` from a clean clone | a766f0a |
-| Mutants, control logic | at least 14 of 20 | 18 of 20 | `make ci` from a clean clone | a766f0a |
-| Line and branch coverage | at least 90% | 98.7% / 98.1% (coverage passed in `make ci` at a766f0a) | `signoff run`, function checks, R25 | 99ad5ec |
-| RTL against the layout (rtl check) | passes | 6 of 6 items on R27's clock-tree database (R24: 430 registers and 11 SRAM clock pins open) | `signoff run --only rtl`, R27 | 4d27ca2 |
-| Cells at synthesis | about 50,000 | 85,580 at IFFT_WIDTH 14 (R24 86,326) | `make synth`, R27 | 9fd51c7 |
+| IFFT input rate, workload (bench_ifft_msps) | at least 918 Msps | 987.2 Msps | `make signoff`, R27 | 87c984c |
+| Mixed sizes rate (bench_mixed_msps) | recorded | 982.9 Msps | `make signoff`, R27 | 87c984c |
+| Testbench runs | all pass | 16 of 16 items | `make signoff`, R27 | 87c984c |
+| Mutants, all modules | at least 26 of 30 | 26 of 30 (survivors 2, 3, 4 and 18, section 2) | `make signoff`, R27 | 87c984c |
+| Mutants, control logic | at least 14 of 20 | 18 of 20 | `make signoff`, R27 | 87c984c |
+| Line and branch coverage | at least 90% | 98.7% / 98.1% | `make signoff`, R27 | 87c984c |
+| RTL against the layout (rtl check) | passes | passes on the final layout | `make signoff`, R27 | 87c984c |
+| Cells at synthesis | about 50,000 | 85,580 in the flow, 85,558 in sign-off's synthesis, at IFFT_WIDTH 14 (R24 86,326) | `make synth`, `make signoff`, R27 | 87c984c |
 | IFFT_WIDTH | 14 to 16 | 14 (86,546 / 88,717 / 91,212 cells at 14 / 15 / 16 before f7c7532) | `make synth`, R02 | 5ab9ec9 |
 | Spare cells | about 1% of the cells | 850 spares in 50 clusters and 100 tie cells, 0.99% of the logic cells | `make place`, R27 | 9fd51c7 |
-| Outline (die_area_um2) | 71,900 to 71,930 µm² | 71,915.9 µm², 328.428 x 218.970 µm, fixed | `signoff run`, R24 | 06db4aa |
-| Starting utilization | 52% | 51.84% (55.7% placed, sign-off) | floorplan check, R24; `signoff run`, R24 | 06db4aa |
-| Aspect ratio | 1.5:1, wide east-west | 1.500 | floorplan check, R24 | 06db4aa |
+| Outline (die_area_um2) | 71,900 to 71,930 µm² | 71,915.9 µm², 328.428 x 218.970 µm, fixed | `make signoff`, R27 | 87c984c |
+| Starting utilization | 52% | 51.72% (55.6% placed, sign-off) | own check floorplan and `make signoff`, R27 | 87c984c |
+| Aspect ratio | 1.5:1, wide east-west | 1.500 | own check floorplan, R27 | 87c984c |
 | Setup at placement, SS, ideal clocks | WNS no worse than -47 ps | +0.6 ps | `make place`, R27 | 9fd51c7 |
-| Scan chains | 16, by clock group | 16, flush of the final netlist passes | own check scan_flush, R24 | 06db4aa |
+| Scan chains | 16, by clock group | 16, flush of the final netlist passes | own check scan_flush, R27 | 87c984c |
 | Global route | no overflow, timing nearly met | 0 overflow, -0.9 ps at SS after repair, 28 gcells over 80% of their tracks | `make grt`, R27 | 4d27ca2 |
-| Detailed routing | no violation | 0, in the first routing (38 passes) and in the ECO's routing of every net (22 passes) | `make eco`, R27 | e147545 |
-| Timing on the flow's extraction | not negative | after the threshold-voltage swaps setup +2.8 ps at SS; hold -1.5 ps at FF in func on one grid write path (misses), +0.8 ps in shift | `make eco`, R27 | e147545 |
-| clk_core insertion, SS | at most 350 ps | 373.4 ps, both modes, misses (signoff/pending); R24 390.7 ps on sign-off parasitics | own clock check on the ECO's extraction, R27 | e147545 |
-| clk_div2 / clk_div4 insertion, SS | at most 420 ps | 360.5 / 360.0 ps func, 354.9 / 354.8 ps shift (R24 clk_div4 429.5 ps) | own clock check on the ECO's extraction, R27 | e147545 |
-| Skew in a domain, SS | at most 80 ps | 56.1 / 8.8 / 36.6 ps on clk_core / clk_div2 / clk_div4 | own clock check on the ECO's extraction, R27 | e147545 |
-| Crossing skew, SS | at most 80 ps | func 32.0 ps grid, 29.7 ps serializer, shift 37.2 / 29.7 ps; at TT and FF at most 50.8 ps | own clock check on the ECO's extraction, R27 | e147545 |
-| Setup, sign-off | not negative | R27: +2.8 ps at SS (func, estimate), every mode and corner passes; R24: +3.6 ps | `signoff run --only parasitics,slack,clocks,electrical`, R27; `signoff run`, R24 | e147545, 06db4aa |
-| Hold, sign-off | not negative | R27: func -1.5 ps at FF on one endpoint of 27,532 (misses), shift +0.8 ps at FF; R24: func +6.2 ps at FF | `signoff run --only parasitics,slack,clocks,electrical`, R27; `signoff run`, R24 | e147545, 06db4aa |
-| Slew, capacitance | within Liberty's limits | pass at SS, TT and FF in both modes (13 of 13 items) | `signoff run` electrical, R27 | e147545 |
-| Static IR drop | at most 3% a rail | 2.61% (18.3 mV), ir check passes | `signoff run`, R24 | 06db4aa |
-| SLVT share of cells | at most 32% | 9.85% in the final layout (R27 9.8% at placement) | own check, R24 | 06db4aa |
-| Uplink stages | exactly two | 257 of 257 bits, 514 flops | own check, R24 | 06db4aa |
-| Power, workload | recorded | 183.0 mW (estimate, typical macro views) | `signoff run`, R24 | 06db4aa |
-| Whole sign-off run | SIGNOFF PASS | release 1.0: SIGNOFF OPEN, 28 checks pass, open: rtl (its two tool rows), lock not applicable (no lock folder beside the clone); R27 not yet run | `make signoff` from a clean clone of 63c3b2e (8 threads, 4 h 29 min), R24 layout | 63c3b2e |
-| Release run | SIGNOFF PASS | release 1.0: SIGNOFF FAIL, 29 checks pass, failed: rtl only (its two tool rows); R27 not yet run | `signoff run --release`, R24 | 06db4aa |
+| Detailed routing | no violation | 0, in the first routing (38 passes), the ECO's routing of every net (22 passes) and the patch's (2 nets, 1 pass) | `make eco patch`, R27 | fd9128c |
+| Layout rules (drc) | no marker outside the rules that stock blocks break | 0 (34 skeleton wire ends on M6 and M7 before the patch's rule step) | `make signoff`, R27 | 87c984c |
+| clk_core insertion, SS | at most 350 ps | 373.7 ps in both modes, misses (signoff/pending); R24 390.7 ps | own check clock_skew on sign-off's parasitics, R27 | 87c984c |
+| clk_div2 / clk_div4 insertion, SS | at most 420 ps | 360.5 / 359.7 ps func, 354.9 / 354.5 ps shift (R24 clk_div4 429.5 ps) | own check clock_skew, R27 | 87c984c |
+| Skew in a domain, SS | at most 80 ps | 56.4 / 8.8 / 36.4 ps on clk_core / clk_div2 / clk_div4 | own check clock_skew, R27 | 87c984c |
+| Crossing skew, SS | at most 80 ps | func 32.4 ps grid, 29.8 ps serializer, shift 37.5 / 29.8 ps; at TT and FF at most 51.0 ps | own check clock_skew, R27 | 87c984c |
+| Setup, sign-off | not negative | +2.3 ps at SS in func (R24 +3.6 ps); every mode and corner passes | `make signoff`, R27 | 87c984c |
+| Hold, sign-off | not negative | +10.1 ps at FF in func and in shift (R24 +6.2 ps) | `make signoff`, R27 | 87c984c |
+| Slew, capacitance | within Liberty's limits | pass at SS, TT and FF in both modes (13 of 13 items) | `make signoff`, R27 | 87c984c |
+| Static IR drop | at most 3% a rail | 2.61% (18.3 mV), ir check passes | `make signoff`, R27 | 87c984c |
+| SLVT share of cells | at most 32% | 10.18% of the final layout's standard cells (R24 9.85%) | own check slvt_share, R27 | 87c984c |
+| Uplink stages | exactly two | 257 of 257 bits, 514 flops | own check uplink_stages, R27 | 87c984c |
+| Power, workload | recorded | 183.1 mW (estimate, typical macro views) | `make signoff`, R27 | 87c984c |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass | `make signoff THREADS=8 SIGNOFF_ARGS=--record`, R27 | 87c984c |
+| Release run | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass | `signoff run --release`, R27 | 87c984c |
+| Own checks | all pass | every own check passes but the clock check at SS in both modes (clk_core insertion, OPEN in signoff/pending) | `make signoff`, R27 | 87c984c |
 
 ## 2 Status
 
-The design is **not signed off**. Release 1.0 (run R24) passes every check
-that judges the layout, and fails only sign-off's rtl check and the own
-clock check at SS. The current RTL and flow, the build of release 1.1, close
-the rtl check: the registers that held nothing of their own are gone from
-the RTL (R25), and each gated SRAM clock pin hangs below a clock gate of its
-own, so the check passes on the clock-tree database of run R27. The fourth
-clock tree structure (R26) brings clk_div4 within its limit (360.0 ps on
-R27's routed layout, 429.5 ps in R24) and clk_core from 390.7 to 373.4 ps,
-and spare cells are in the build. R27's routings left no violation.
+Release 1.1 (run R27) passes sign-off: the whole run under `make signoff`
+gives SIGNOFF PASS with 29 checks passed, and `signoff run --release` gives SIGNOFF PASS with 30.
+Against release 1.0 it closes the rtl check (the registers that held
+nothing of their own are gone from the RTL, R25, and each gated SRAM clock
+pin hangs below a clock gate of its own), brings clk_div4's insertion within
+its limit with the fourth clock tree structure (R26), adds 950 spare and
+tie cells, and repairs the last hold path and the clock skeleton's wire
+width in a patch stage after the ECO.
 
 Open:
 
-- Run R27 has reached the GDS but not sign-off, and its views are not
-  refreshed, so release 1.1 is not made (runs/r27_release_1_1_build.rst).
-- Hold at FF in func misses by 1.5 ps on R27's grid write path from
-  u_grid.sram_wdata_q[32] to u_sram_g1, on the flow's extraction and in
-  sign-off's slack check (35 of 36 items pass); the threshold-voltage step
-  cannot raise it.
-- clk_core insertion at SS, 373.4 ps on R27's routed layout against 350 ps,
-  stands in signoff/pending after four tree structures.
+- clk_core insertion at SS, 373.7 ps on sign-off's parasitics against the
+  specification's 350 ps (R24: 390.7 ps), stands in signoff/pending after
+  four tree structures, so `make signoff`'s own clock check at SS reads
+  OPEN in both modes; every other own check passes.
+- The clock tree stage still creates the skeleton's rule at double width,
+  which the kit's rules forbid on M6 and M7; the patch stage narrows it
+  (DR-31). A rebuild from the clock tree stage should take that into the
+  stage itself.
+- Mutant 18 survives sign-off's mutants check (26 of 30 still meets its
+  bar); no bench run shows it at the ports (runs/r27_release_1_1_build.rst,
+  section 7).
 - The cell count, 85,580 at synthesis against the specification's estimate
   of about 50,000, is broken down by unit in the specification's units
   table.
@@ -115,16 +117,18 @@ on a broken model, the flow through placement with scan stitching, the flow
 checks, the floorplan check and its failure on a broken database, the scan
 flush through all 16 chains and its failure on a swapped chain order, and
 `signoff run --early` on the placed database. From a clean clone of commit
-a766f0a with an empty HOME, `.ci/run` took 30 min 29 s at 8 threads.
+fd9128c with an empty HOME, `.ci/run` passed in 37 min 25 s at 8 threads
+while a flow run shared the machine (a766f0a: 30 min 29 s alone).
 
 The flow stages are make targets, and each writes a database under
 build/ilheus_ifft/. They are `synth`, `floorplan`, `pdn`, `place`, `cts`
 (port buffers, clock trees, setup repair at SS), `hold` (hold repair at FF,
 func then shift), `grt` (global route and setup repair), `route` (detailed
 route), `eco` (repairs on the flow's own extraction, routing of every net
-again, threshold-voltage swaps), `patch` (hold at FF once more after the
-swaps, with only the touched nets routed again), `final` (fill) and `gds`
-(KLayout stream).
+again, threshold-voltage swaps), `patch` (the clock skeleton's M6 and M7
+wires at the layers' own width, hold at FF once more after the swaps, and
+routing of the touched nets only), `final` (fill) and `gds` (KLayout
+stream).
 A stage reruns when the content of its inputs changes. `THREADS` (default 8)
 and `DRT_END_ITER` (unset, so the router runs to its own limit of 64 passes)
 are among those inputs, so a run repeats exactly at the same values.
@@ -145,7 +149,7 @@ flat block. Their table is build/signoff/own_checks.txt, and an own check
 that misses stands in signoff/pending under its name.
 `make own-checks-selftest` shows every own check failing on a broken input.
 `make routed-image`, `make congestion-image`, `make unit-cells` and
-`make integration-figures INTEGRATION_RUN=R24` regenerate the pictures, the
+`make integration-figures INTEGRATION_RUN=R27` regenerate the pictures, the
 cells per unit and the figures of the integration notes from a finished
 build.
 
@@ -156,9 +160,9 @@ The table gives the build of each release.
 | Release | Run | Commit | Record |
 |---|---|---|---|
 | 1.0 | R24 | 06db4aa (RTL of facfc44) | [Release 1.0 of the block](runs/release_1_0.rst) |
+| 1.1 | R27 | 87c984c (RTL of 2990947, flow of fd9128c) | [Release 1.1 of the block](runs/release_1_1.rst) |
 
-Release 1.0 rebuilds from commit 06db4aa. Main has since changed the RTL
-and the flow for release 1.1, which is not made yet.
+Each release rebuilds from its commit with `make signoff`.
 
 ## 6 Layout of the repository
 

@@ -10,7 +10,8 @@ reading. DR-16 came from the crossing-order simulation of section 5, and DR-17 f
 the routing of runs R18 and R20a. DR-18 to DR-30 come from a review of the
 fourth clock tree, which read only the requirements and the specification's
 sections 10 and 11.5 at commit 9fd51c7 and worked cases through them. DR-31
-came from sign-off's drc check on run R27. Every fix below is part of the
+came from sign-off's drc check on run R27, and DR-32 to DR-35 from a review
+of the clocking paragraphs and budgets of release 1.2, read by one reviewer. Every fix below is part of the
 Ilheus-IFFT specification and interface. The status of a row names the run that passed it, or stays planned
 until the run that covers it has a result.
 
@@ -438,7 +439,68 @@ The findings, their fixes and the tests that cover them are listed below.
        doubled spacing alone.
      - signoff run drc on the patched layout (R27)
      - passed: drc 3 of 3 items on R27 after the rule step (``make
-       signoff``, SIGNOFF PASS); the rule in flow/cts.tcl is unchanged
+       signoff``, SIGNOFF PASS); from R30 the clock tree stage creates the
+       rule at the layers' own width (DR-33)
+   * - DR-32
+     - The floor of clk_core's insertion is the path from the port at (0,
+       110) µm to the farthest corner sinks, 432 µm to a sink at (325, 3)
+       µm, about 335 ps at the budget's rates. R27's root at the centre of
+       its taps, (179.2, 130.4) µm, stood 20 µm north of the port's line,
+       which made that path 472.8 µm, and its latest sink took about 481
+       µm through node 17 at (98.0, 60.2) µm (R27: 370.3 ps at the clock
+       tree stage).
+     - high
+     - The root stands on the port's line where the paths east and back
+       west are equal, as two BUFx24 side by side on one trunk stage. Taps
+       are formed in each quarter around the root, and a node of at most
+       four taps stands on the line from the root to their centroid. The
+       clk_core plan is 340 ps at the clock tree stage (section 11.5).
+     - clock tree stage and global-route trials on R27's placement (R29);
+       own check clock_skew at SS, TT and FF on sign-off's parasitics (R30)
+     - planned
+   * - DR-33
+     - flow/cts.tcl created the skeleton's M6 and M7 rule at double width,
+       which the layers' width table does not list, and the patch stage
+       narrowed the routed wires afterwards, so a stage after the clock tree
+       changed a rule on routed nets.
+     - medium
+     - The clock tree stage creates the rule at the layers' own width with
+       doubled spacing on M6 and M7, and the patch stage and the detailed
+       routing stage change no rule. A hop that needs less resistance gets a
+       buffer, since the next listed width, 160 nm, blocks five to seven
+       tracks.
+     - signoff run drc and routing on R30
+     - planned
+   * - DR-34
+     - In R27 at SS clk_div2 read 351.7 to 360.5 ps and the serializer
+       crossing 29.8 ps, with clk_core the earlier side. Taking about 20 ps
+       off clk_core alone would make that 49.8 ps, and a group of sinks fed
+       early from the trunk would pass 80 ps, since the pairing registers
+       lie under O0 and O1.
+     - medium
+     - No sink is fed ahead of the root. The crossing registers and SRAM
+       clock pins keep their places in the tree, clk_div2 takes delay
+       behind its multiplexer one buffer at a time on measured arrivals,
+       and clk_div4 takes a tap for about eight roots, which brought its
+       grid drivers 15 ps closer to their SRAMs (R29).
+     - own check clock_skew crossing skews in func and shift at SS, TT and
+       FF (R30)
+     - planned
+   * - DR-35
+     - In R27 the spare flip-flops joined clk_core as regions of their own,
+       50 more roots on top of 164, and R27's tree read 325.1 to 370.3 ps at
+       the clock tree stage against 307.3 to 350.3 ps for R26's trial
+       without spares.
+     - medium
+     - Each spare flip-flop joins only after the regions, taps and nodes
+       are fixed, to an ungated clk_core leaf net within 30 µm that drives
+       at most 18 sinks, and a spare with no such leaf has its clock pin
+       tied low. An ECO that uses a tied one connects it to the nearest
+       leaf net of its domain and repairs its hold (integration notes,
+       section 10).
+     - clock tree stage log and report 5_1_spares_clock.rpt; signoff run
+       structure, rtl and crossings on R29's tree and on R30
+     - planned
 
 =============
 2 Bench runs

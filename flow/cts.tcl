@@ -311,9 +311,11 @@ proc kmeans {iterms count} {
 # group move to the nearest group with room, those that lose least first,
 # since R25's trial gave one tap 20 roots against a mean of 11 and made it
 # 20 ps later than the rest.
-proc balanced_kmeans {iterms count} {
+proc balanced_kmeans {iterms count {limit 0}} {
   set groups [kmeans $iterms $count]
-  set limit [expr {int(ceil(1.25 * [llength $iterms] / double([llength $groups])))}]
+  if {$limit == 0} {
+    set limit [expr {int(ceil(1.25 * [llength $iterms] / double([llength $groups])))}]
+  }
   set centers [lmap group $groups {centroid $group}]
   for {set g 0} {$g < [llength $groups]} {incr g} {
     set group [lindex $groups $g]
@@ -473,7 +475,7 @@ dict for {clock net} $root_nets {
   set registers {}
   foreach iterm [input_loads $net] {
     if {[string match spare_* [[$iterm getInst] getName]]} {
-      lappend spare_flops $iterm
+      lappend spare_flops [list $iterm $net]
     } elseif {[is_register_load $iterm]} {
       lappend registers $iterm
     }
@@ -489,21 +491,11 @@ dict for {clock net} $root_nets {
   puts "Free registers on $clock: $index regions"
 }
 
-# Spare flops lie in clusters across the die. As free registers they split
-# clk_core's free regions into 144 and added a level to its tree, and on the
-# nearest leaf buffer one stood 67 um away and became the latest sink. Each
-# cluster's flops get a buffer of their own, which joins the tree as one
-# more region and is padded like the others.
-set spare_clusters [dict create]
-foreach iterm $spare_flops {
-  regexp {^(spare_[0-9]+)_} [[$iterm getInst] getName] -> cluster
-  dict lappend spare_clusters $cluster $iterm
+# Spare flops join the tree only once it is built (below). As regions of
+# their own, R27's 100 spare flops added 50 roots to clk_core.
+foreach entry $spare_flops {
+  [lindex $entry 0] disconnect
 }
-dict for {cluster flops} $spare_clusters {
-  set net [[lindex $flops 0] getNet]
-  add_clock_buffer $net $flops {*}[centroid $flops] ${cluster}_clock
-}
-puts "Spare flops: [llength $spare_flops] in [dict size $spare_clusters] regions of their own"
 
 # ------------------------------------------------------------------------------
 # SRAM clock pins
@@ -615,11 +607,11 @@ clock_tree_synthesis \
 # ------------------------------------------------------------------------------
 
 # Every region root (a clock gate, a free region's buffer or an SRAM's
-# buffer) hangs from a tree of four-way nodes. Each node stands at the
-# centroid of its four children, so its wires to them are about equal, and
-# every tap is at the same depth. A tap drives up to about 16 roots. At 14,
-# clk_div4's 61 roots took a second level of nodes, which cost more than
-# the larger taps.
+# buffer) hangs from a tap, and the taps from the root buffers, directly or
+# through one level of nodes, so every tap is at the same depth. A clock of
+# up to 16 roots gets one tap, up to 64 one level of taps, and more a level
+# of nodes as well. A BUFx24 tap was 2 ps slower than a BUFx16f at the
+# latest sink (R29).
 set node_buffer BUFx24_ASAP7_75t_SL
 set tap_buffer  BUFx16f_ASAP7_75t_SL
 set tap_fanout  16
@@ -752,37 +744,58 @@ proc build_tap {net loads name} {
   return $buffer
 }
 
-# Nodes over the taps, four-way by k-means too. Halves by the median of the
-# wider side sent R25's trial tree from its root 116 um north-west to a
-# node and 105 um back to a tap that stood 31 um from the root.
-proc build_node {net inputs depth name} {
-  if {[llength $inputs] == 1} {
-    return [[lindex $inputs 0] getInst]
-  }
-  set children {}
-  if {$depth == 0} {
-    set children [lmap input $inputs {$input getInst}]
-  } else {
-    foreach group [kmeans $inputs 4] {
-      lappend children [build_node $net $group [expr {$depth - 1}] $name]
-    }
-  }
-  set inputs [lmap child $children {$child findITerm A}]
-  lassign [pins_centroid $inputs] x y
-  set buffer [add_clock_buffer $net $inputs $x $y ${name}_node_$::node_index $::node_buffer]
-  incr ::node_index
-  return $buffer
+# A node between the root and a group of taps stands on the line from the
+# root to the taps' centroid. An unbuffered hop's delay grows with the
+# square of its length, so the node goes where the longest of root hop
+# squared plus tap hop squared is least, and no tap's path through it may
+# be longer than the direct path to the farthest tap. At the centroid of
+# its taps, R27's node 17 sent a sink 40 um from the root 151 um out and
+# back, and that sink was the latest of clk_core. As far out as that path
+# rule allows, R29's trial put a node 176 um from the root.
+proc manhattan {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
-# A straight run of buffers from a start point to a pin. At SS a BUFx24
-# stage is about 30 ps and M5 adds about 3 ps per 10 um squared, so 130 um
-# between buffers is near the fastest. The first stage stands at the start
-# point where the start is a weak port driver.
-set trunk_pitch [expr {130 * $dbu}]
+proc node_place {root points} {
+  set center [list 0.0 0.0]
+  foreach point $points {
+    set center [list [expr {[lindex $center 0] + [lindex $point 0]}] [expr {[lindex $center 1] + [lindex $point 1]}]]
+  }
+  set center [lmap value $center {expr {$value / [llength $points]}}]
+  set limit [tcl::mathfunc::max {*}[lmap point $points {manhattan $root $point}]]
+  set best $root
+  set best_cost -1
+  for {set step 0} {$step <= 20} {incr step} {
+    set fraction [expr {$step / 20.0}]
+    set place [list [expr {[lindex $root 0] + $fraction * ([lindex $center 0] - [lindex $root 0])}] \
+                    [expr {[lindex $root 1] + $fraction * ([lindex $center 1] - [lindex $root 1])}]]
+    set hop [manhattan $root $place]
+    set longest 0
+    set cost 0
+    foreach point $points {
+      set tap_hop [manhattan $place $point]
+      set longest [expr {max($longest, $hop + $tap_hop)}]
+      set cost [expr {max($cost, double($hop) * $hop + double($tap_hop) * $tap_hop)}]
+    }
+    if {$longest > $limit + 1} continue
+    if {$best_cost < 0 || $cost < $best_cost} {
+      set best $place
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+# A straight run of buffers from a start point to a pin. The trunk runs on
+# M6 and M7, at 12 ohm/um against M5's 19, where about 180 um between BUFx24
+# stages is near the fastest. From the port to the root (178 um at SS) one
+# stage took 68 ps and two took 86 ps (R29). The first stage stands at the
+# start point where the start is a weak port driver.
+set trunk_pitch [expr {180 * $dbu}]
 proc build_trunk {net load start_x start_y name first} {
   lassign [pin_location $load] end_x end_y
   set length [expr {abs($end_x - $start_x) + abs($end_y - $start_y)}]
-  set stages [expr {max(1, int(ceil($length / double($::trunk_pitch))))}]
+  set stages [expr {max(1, int(round($length / double($::trunk_pitch))))}]
   set tail $load
   for {set n [expr {$stages - 1}]} {$n >= $first} {incr n -1} {
     set fraction [expr {$n / double($stages)}]
@@ -794,17 +807,105 @@ proc build_trunk {net load start_x start_y name first} {
   puts [format "Trunk %-8s %d stages, %.0f um" $name [expr {$stages - $first}] [microns $length]]
 }
 
+# The root stands on the line of the clock's entry, at the point where the
+# paths to the farthest roots east of it and back to the farthest west of it
+# are equal, so no root is reached through a detour past the entry. R27's
+# root, at the centroid of its taps, stood 20 um off that line.
+proc root_place {loads start_x start_y} {
+  set east 0
+  set west -1e12
+  foreach load $loads {
+    lassign [pin_location $load] x y
+    set dx [expr {$x - $start_x}]
+    set dy [expr {abs($y - $start_y)}]
+    set east [expr {max($east, $dx + $dy)}]
+    set west [expr {max($west, $dy - $dx)}]
+  }
+  return [list [expr {$start_x + max(0, ($east - $west) / 2.0)}] $start_y]
+}
+
+# Taps for each quarter around the root, in proportion to its roots. A
+# quarter's taps then all lie on one side of the root in x and in y.
+proc quarter_groups {loads root count} {
+  lassign $root root_x root_y
+  set quarters [dict create]
+  foreach load $loads {
+    lassign [pin_location $load] x y
+    dict lappend quarters [expr {$x >= $root_x}][expr {$y >= $root_y}] $load
+  }
+  set per_tap [expr {[llength $loads] / double($count)}]
+  set groups {}
+  dict for {quarter members} $quarters {
+    set taps [expr {max(1, int(round([llength $members] / $per_tap)))}]
+    lappend groups [expr {$taps > 1 ? [balanced_kmeans $members $taps] : [list $members]}]
+  }
+  return $groups
+}
+
 # Roots go to their nearest tap by k-means, since halves by the median put
-# R24's west-band registers under a tap 150 um away in the north row.
+# R24's west-band registers under a tap 150 um away in the north row. A
+# tree of one level gets a tap for about eight roots, and one of two levels
+# twenty taps. With four taps, clk_div4's latest regions hung 64 ps below
+# their tap (R29).
 proc build_global {net loads start_x start_y name first} {
   set depth [expr {max(0, int(ceil(log([llength $loads] / double($::tap_fanout)) / log(4))))}]
-  set groups [expr {$depth > 0 ? [balanced_kmeans $loads [expr {4 ** $depth}]] : [list $loads]}]
-  set taps [lmap group $groups {[build_tap $net $group $name] findITerm A}]
-  set root [build_node $net $taps [expr {$depth - 1}] $name]
-  lassign [$root getLocation] x y
-  puts [format "Global tree %-8s %d roots, %d taps, root at %.1f %.1f um" \
-    $name [llength $loads] [llength $taps] [microns $x] [microns $y]]
-  build_trunk $net [$root findITerm A] $start_x $start_y $name $first
+  if {$depth > 2} {
+    puts "Error: $name has [llength $loads] roots, more than two levels of nodes"
+    exit 1
+  }
+  set root [root_place $loads $start_x $start_y]
+  if {$depth == 0} {
+    set top [build_tap $net $loads $name]
+    lassign [$top getLocation] x y
+    puts [format "Global tree %-8s %d roots, one tap at %.1f %.1f um" $name [llength $loads] [microns $x] [microns $y]]
+    build_trunk $net [$top findITerm A] $start_x $start_y $name $first
+    return
+  }
+
+  # Taps, and a node for each four taps of a quarter
+  if {$depth == 1} {
+    set quarters [list [balanced_kmeans $loads [expr {max(4, int(ceil([llength $loads] / 8.0)))}]]]
+  } else {
+    set quarters [quarter_groups $loads $root 20]
+  }
+  set inputs {}
+  foreach groups $quarters {
+    set taps [lmap group $groups {[build_tap $net $group $name] findITerm A}]
+    if {$depth == 1 || [llength $taps] <= 2} {
+      lappend inputs {*}$taps
+      continue
+    }
+    set count [expr {int(ceil([llength $taps] / 4.0))}]
+    foreach node_taps [expr {$count > 1 ? [balanced_kmeans $taps $count 4] : [list $taps]}] {
+      lassign [node_place $root [lmap tap $node_taps {[$tap getInst] getLocation}]] x y
+      set node [add_clock_buffer $net $node_taps $x $y ${name}_node_$::node_index $::node_buffer]
+      puts [format "Node of %-8s %d taps at %.1f %.1f um" $name [llength $node_taps] [microns $x] [microns $y]]
+      incr ::node_index
+      lappend inputs [$node findITerm A]
+    }
+  }
+
+  # Two root buffers side by side, one for the inputs west of the root and
+  # one for those east of it, on one trunk. One buffer for all of them made
+  # clk_core 5 ps later (R29).
+  set halves [dict create west {} east {}]
+  foreach input $inputs {
+    dict lappend halves [expr {[lindex [[$input getInst] getLocation] 0] < [lindex $root 0] ? "west" : "east"}] $input
+  }
+  set tops {}
+  dict for {half members} $halves {
+    if {![llength $members]} continue
+    lappend tops [add_clock_buffer $net $members {*}$root ${name}_node_$::node_index $::node_buffer]
+    incr ::node_index
+  }
+  puts [format "Global tree %-8s %d roots, %d levels of nodes, %d root buffers at %.1f %.1f um" \
+    $name [llength $loads] $depth [llength $tops] [microns [lindex $root 0]] [microns [lindex $root 1]]]
+  set first_top [lindex $tops 0]
+  build_trunk $net [$first_top findITerm A] $start_x $start_y $name $first
+  foreach top [lrange $tops 1 end] {
+    [$top findITerm A] disconnect
+    [$top findITerm A] connect [[$first_top findITerm A] getNet]
+  }
 }
 
 # clk_core enters on the west edge. The divider cluster stays on the port
@@ -832,8 +933,11 @@ foreach iterm $cluster_pins {
 }
 fix_skeleton
 
-# Trunk and node nets are long, so they take twice the width and spacing
-create_ndr -name clock_skeleton -width {M4:M7 *2} -spacing {M4:M7 *2}
+# Trunk and node nets are long, so they take twice the spacing on M6 and M7,
+# where they run. A width of twice the minimum is not in the layers' width
+# table (M6.W.3, M7.W.3), and the next listed width, 160 nm, blocks five
+# to seven tracks, so a hop that needs less resistance gets a buffer.
+create_ndr -name clock_skeleton -width {M1:M9 *1} -spacing {M1:M5 *1 M6:M7 *2 M8:M9 *1}
 set skeleton_nets 0
 foreach inst [$block getInsts] {
   if {[regexp {^clkbuf_clk_[a-z0-9]+_(node|trunk|reach_[0-9]+_trunk)_[0-9]+$} [$inst getName]]} {
@@ -841,7 +945,66 @@ foreach inst [$block getInsts] {
     incr skeleton_nets
   }
 }
-puts "Skeleton nets with the double-width rule: $skeleton_nets"
+puts "Skeleton nets with the double-spacing rule: $skeleton_nets"
+
+# ------------------------------------------------------------------------------
+# Spare flops
+# ------------------------------------------------------------------------------
+
+# Each spare flop takes the nearest leaf net of its clock below a free
+# region, within 30 um and with at most 18 sinks, so that the regions,
+# taps and nodes stay as they were built. A spare flop with no such leaf
+# has its clock pin tied low, on the tie net of its D pin, and an ECO that
+# uses it connects it to the nearest leaf net of its domain.
+set spare_reach [expr {30 * $dbu}]
+set spare_leaf_sinks 18
+set free_leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} continue
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^clkbuf_(clk_[a-z0-9]+)_free_[0-9]+$} [[$driver getInst] getName] -> clock]} continue
+  lappend free_leaves [list $inst $clock]
+}
+set spare_lines {}
+set spare_tied 0
+foreach entry $spare_flops {
+  lassign $entry iterm net
+  set flop [$iterm getInst]
+  set clock [expr {$net eq $root_net ? "clk_core" : $net eq $ring_net ? "clk_ring" : "clk_div4"}]
+  lassign [$flop getLocation] x y
+  set best {}
+  set best_distance -1
+  foreach leaf $free_leaves {
+    lassign $leaf inst leaf_clock
+    if {$leaf_clock ne $clock} continue
+    set leaf_net [[$inst findITerm Y] getNet]
+    if {[llength [input_loads $leaf_net]] >= $spare_leaf_sinks} continue
+    lassign [$inst getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance <= $spare_reach && ($best_distance < 0 || $distance < $best_distance)} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best ne ""} {
+    $iterm connect [[$best findITerm Y] getNet]
+    lappend spare_lines [format "%-28s %-10s %-24s %6.1f" [$flop getName] $clock [$best getName] [microns $best_distance]]
+  } else {
+    set tie_net [[$flop findITerm D] getNet]
+    $tie_net setDoNotTouch 0
+    $iterm connect $tie_net
+    $tie_net setDoNotTouch 1
+    lappend spare_lines [format "%-28s %-10s %-24s %6s" [$flop getName] $clock tied_low -]
+    incr spare_tied
+  }
+}
+set handle [open $report_dir/5_1_spares_clock.rpt w]
+puts $handle "# Spare flop clock pins, leaf buffer and distance in um"
+puts $handle ""
+puts $handle [format "%-28s %-10s %-24s %6s" flop clock leaf um]
+puts $handle [join $spare_lines \n]
+close $handle
+puts "Spare flops: [llength $spare_flops], [expr {[llength $spare_flops] - $spare_tied}] on leaf nets, $spare_tied tied low"
 
 global_connect
 detailed_placement
@@ -981,26 +1144,35 @@ proc middle {values} {
 }
 
 # Each divided clock is centered on the clk_core registers and SRAMs it
-# exchanges data with: an early divided clock gets delay behind its
-# multiplexer's buffer, and a late one is reported.
+# exchanges data with. An early divided clock gets delay buffers behind its
+# multiplexer's buffer, one at a time until it is less than half a buffer
+# early. R29's trial took two buffers for a gap of 42 ps and ended 21 ps
+# late, since a buffer behind the multiplexer added 31 ps where 23 were
+# assumed. A late divided clock is reported. The partners keep their
+# places in the tree, and none of them is fed ahead of the root.
 set crossings {
   clk_div4 u_grid.u_sram_g*.g_macro.u_macro u_grid.sram_* u_div4_mux
   clk_div2 u_out.*                          u_out.*        u_div2_mux
 }
 foreach {clock partners registers mux} $crossings {
+  set buffer [dict get $mux_buffers $mux]
+  set net [[$buffer findITerm Y] getNet]
+  set count 0
+  set step $delay_step_ps
   set gap [expr {[middle [pins_on_clock $partners clk_core]] - [middle [pins_on_clock $registers $clock]]}]
-  set count [expr {int(floor($gap / $delay_step_ps + 0.5))}]
-  if {$count > 0} {
-    set buffer [dict get $mux_buffers $mux]
-    set net [[$buffer findITerm Y] getNet]
+  set first_gap $gap
+  while {$gap > $step / 2.0} {
     set loads [input_loads $net]
-    for {set n 0} {$n < $count} {incr n} {
-      set delay [add_clock_buffer $net $loads {*}[$buffer getLocation] ${mux}_delay_$n $delay_buffer]
-      $cluster_group addInst $delay
-      set net [[$delay findITerm Y] getNet]
-    }
+    set delay [add_clock_buffer $net $loads {*}[$buffer getLocation] ${mux}_delay_$count $delay_buffer]
+    $cluster_group addInst $delay
+    set net [[$delay findITerm Y] getNet]
+    estimate_parasitics -placement
+    set next [expr {[middle [pins_on_clock $partners clk_core]] - [middle [pins_on_clock $registers $clock]]}]
+    set step [expr {max($gap - $next, 1.0)}]
+    set gap $next
+    incr count
   }
-  puts [format "%-8s %+7.1f ps from clk_core, %d delay buffers behind %s" $clock $gap [expr {max(0, $count)}] $mux]
+  puts [format "%-8s %+7.1f ps from clk_core, %d delay buffers behind %s, %+7.1f ps after" $clock $first_gap $count $mux $gap]
 }
 detailed_placement
 estimate_parasitics -placement

@@ -14,24 +14,6 @@ if {![grt::have_routes]} {
   exit 1
 }
 
-# The clock skeleton's double-width rule left 216 RECTONLY markers on M4 and
-# M5 after 20 passes of R27's first routing, at the skeleton's via stacks,
-# where a wide stub meets a via enclosure, and the passes after it slowed to
-# ten minutes. The rule is kept on M6 and M7, where the skeleton's wires run,
-# and M4 and M5 take their default width and spacing.
-set block [ord::get_db_block]
-set skeleton_rule [$block findNonDefaultRule clock_skeleton]
-if {$skeleton_rule ne "NULL"} {
-  foreach name {M4 M5} {
-    set layer [[[ord::get_db] getTech] findLayer $name]
-    set layer_rule [$skeleton_rule getLayerRule $layer]
-    if {$layer_rule ne "NULL"} {
-      $layer_rule setWidth [$layer getWidth]
-      $layer_rule setSpacing [$layer getSpacing]
-    }
-  }
-}
-
 # ------------------------------------------------------------------------------
 # Detailed routing
 # ------------------------------------------------------------------------------

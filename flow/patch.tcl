@@ -12,17 +12,15 @@ source $::env(FLOW_DIR)/corners.tcl
 # in func after the swaps, whose cells were already of the slowest flavour,
 # so no swap could slow it.
 #
-#
-# Steps (PATCH_STEP): rule, then hold_func and hold_shift, each on the SPEF
-# that flow/eco.tcl's extract step wrote of its input (PATCH_SPEF), then
-# route. Extraction and timing of the result are flow/eco.tcl's extract and
-# time steps (mk/eco.mk).
+# Steps (PATCH_STEP): hold_func and hold_shift, each on the SPEF that
+# flow/eco.tcl's extract step wrote of its input (PATCH_SPEF), then route.
+# Extraction and timing of the result are flow/eco.tcl's extract and time
+# steps (mk/eco.mk).
 set step $::env(PATCH_STEP)
 set steps {
-  rule       {6_vt.odb                 6_6_patch_rule.odb       {}}
-  hold_func  {6_6_patch_rule.odb       6_7_patch_hold_func.odb  func}
-  hold_shift {6_7_patch_hold_func.odb  6_8_patch_hold_shift.odb shift}
-  route      {6_8_patch_hold_shift.odb 6_patch.odb              func}
+  hold_func  {6_vt.odb                 6_6_patch_hold_func.odb  func}
+  hold_shift {6_6_patch_hold_func.odb  6_7_patch_hold_shift.odb shift}
+  route      {6_7_patch_hold_shift.odb 6_patch.odb              func}
 }
 if {![dict exists $steps $step]} {
   puts "Error: PATCH_STEP '$step' is none of [dict keys $steps]"
@@ -34,57 +32,6 @@ lassign [dict get $steps $step] input output mode
 # paths keep their slack; the first ECO, which routes every net again,
 # needs 15 ps (flow/eco.tcl).
 set hold_margin 5.0
-
-# ------------------------------------------------------------------------------
-# Rule step: the skeleton's wires on M6 and M7 at the layers' own width
-# ------------------------------------------------------------------------------
-
-# The clock tree stage gives the trunk and node nets the rule clock_skeleton,
-# twice the width and spacing (flow/cts.tcl). The kit's deck forbids an even
-# multiple of the minimum width on M6 and M7 (M6.W.3, M7.W.3), and the LEF's
-# width table allows 32, 160, 288 nm and wider on M6, so 64 nm was never a
-# legal width. Sign-off's drc check on R27's patched layout found 28 and 6
-# such wire ends in the 146 windows that it drew. The rule's M6 and M7 width
-# becomes the layers' own (32 nm), and its doubled spacing stays: each
-# wire keeps its centre line and its ends, so its shape lies inside the
-# routed one and no spacing to a neighbour shrinks. On M4 and M5 the detailed
-# routing stage already set the layers' own width and spacing
-# (flow/detail_route.tcl). On R27 the narrower wires moved setup at SS in
-# func from +2.8 to +2.3 ps on the flow's extraction, and hold not at all.
-if {$step eq "rule"} {
-  read_db $build_dir/$input
-  set block [ord::get_db_block]
-  set rule [$block findNonDefaultRule clock_skeleton]
-  if {$rule eq "NULL"} {
-    puts "Error: $input has no rule clock_skeleton"
-    exit 1
-  }
-  set nets 0
-  foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL" && [[$net getNonDefaultRule] getName] eq "clock_skeleton"} {
-      incr nets
-    }
-  }
-  set report [open $report_dir/6_patch_rule.rpt w]
-  puts $report "# 6_patch rule, clock_skeleton on M6 and M7"
-  puts $report ""
-  foreach name {M6 M7} {
-    set layer [[[ord::get_db] getTech] findLayer $name]
-    set layer_rule [$rule getLayerRule $layer]
-    if {$layer_rule eq "NULL"} {
-      puts "Error: the rule clock_skeleton has no $name entry"
-      exit 1
-    }
-    set before [$layer_rule getWidth]
-    $layer_rule setWidth [$layer getWidth]
-    puts $report [format "%-28s %6d nm to %d nm, spacing %d nm" "${name}_width" $before \
-      [$layer_rule getWidth] [$layer_rule getSpacing]]
-  }
-  puts $report [format "%-28s %6d" nets_with_rule $nets]
-  close $report
-  write_db $build_dir/$output
-  exit 0
-}
 
 if {$step eq "route"} {
   read_libraries

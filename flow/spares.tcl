@@ -322,10 +322,9 @@ while {[llength $chosen] < $cluster_count} {
 # ------------------------------------------------------------------------------
 
 set cluster 0
-# Spare flip-flops take clk_core rather than a tie, so that the timer finds
-# no unclocked register and the clock tree gives them leaf buffers like any
-# free register. They stay out of dont_touch, since the tree moves their
-# clock pins.
+# Spare flip-flops take clk_core until the clock tree stage, which joins
+# each to a nearby leaf net or ties its clock pin (flow/cts.tcl). They stay
+# out of dont_touch, since the tree moves their clock pins.
 set spare_clock [[$block findBTerm clk_core] getNet]
 
 set spare_cells {}

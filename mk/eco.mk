@@ -92,31 +92,21 @@ $(BUILD)/6_vt.odb: $(BUILD)/6_vt.stamp | $(REPORTS) $(LOGS)
 # Patch: hold at FF once more, and routing of the touched nets only
 # ------------------------------------------------------------------------------
 
-# After the swaps, the clock skeleton's wires on M6 and M7 take the layers'
-# own width, hold at FF in func and in shift is repaired again with a margin
-# of 5 ps, each step on flow/eco.tcl's extraction of its input, and only the
+# After the swaps, hold at FF in func and in shift is repaired again with a
+# margin of 5 ps, each step on flow/eco.tcl's extraction of its input, and only the
 # nets on the cells that the steps add are routed again (see flow/patch.tcl).
 # Its extraction, 6_patch.spef, is the one that the views use; the result is
 # timed at SS and FF in both modes into reports/patch.
 PATCH_FILES := flow/patch.tcl flow/eco.tcl flow/corners.tcl $(COMMON_FILES) constraints/func.sdc constraints/shift.sdc
 
-$(BUILD)/6_6_patch_rule.stamp: $(BUILD)/6_vt.odb FORCE
+$(BUILD)/6_6_patch_hold_func.stamp: $(BUILD)/6_vt.odb FORCE
 	$(call stamp,$< $(PATCH_FILES),THREADS=$(THREADS))
 
-$(BUILD)/6_7_patch_hold_func.stamp: $(BUILD)/6_6_patch_rule.odb FORCE
+$(BUILD)/6_7_patch_hold_shift.stamp: $(BUILD)/6_6_patch_hold_func.odb FORCE
 	$(call stamp,$< $(PATCH_FILES),THREADS=$(THREADS))
 
-$(BUILD)/6_8_patch_hold_shift.stamp: $(BUILD)/6_7_patch_hold_func.odb FORCE
+$(BUILD)/6_patch.stamp: $(BUILD)/6_7_patch_hold_shift.odb FORCE
 	$(call stamp,$< $(PATCH_FILES),THREADS=$(THREADS))
-
-$(BUILD)/6_patch.stamp: $(BUILD)/6_8_patch_hold_shift.odb FORCE
-	$(call stamp,$< $(PATCH_FILES),THREADS=$(THREADS))
-
-$(BUILD)/6_6_patch_rule.odb: $(BUILD)/6_6_patch_rule.stamp | $(REPORTS) $(LOGS)
-	@echo "patch      rule"
-	@PATCH_STEP=rule $(OPENROAD_RUN) flow/patch.tcl > $(LOGS)/6_6_patch_rule.log 2>&1 \
-	  || { tail -20 $(LOGS)/6_6_patch_rule.log; exit 1; }
-	@grep -h -e '_width' -e 'nets_with_rule' $(REPORTS)/6_patch_rule.rpt
 
 define patch_step
 $(BUILD)/$(1).odb: $(BUILD)/$(1).stamp | $(REPORTS) $(LOGS)
@@ -128,8 +118,8 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).stamp | $(REPORTS) $(LOGS)
 	@grep -h -e '_ps' -e 'buffers_added' $(REPORTS)/6_patch_$(2).rpt
 endef
 
-$(eval $(call patch_step,6_7_patch_hold_func,hold_func,6_6_patch_rule.odb))
-$(eval $(call patch_step,6_8_patch_hold_shift,hold_shift,6_7_patch_hold_func.odb))
+$(eval $(call patch_step,6_6_patch_hold_func,hold_func,6_vt.odb))
+$(eval $(call patch_step,6_7_patch_hold_shift,hold_shift,6_6_patch_hold_func.odb))
 
 $(BUILD)/6_patch.odb: $(BUILD)/6_patch.stamp | $(REPORTS) $(LOGS)
 	@echo "patch      route"

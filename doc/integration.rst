@@ -439,10 +439,77 @@ Each spare is named spare_NN_KIND_I, where NN numbers the cluster
 (spare_07_nand2_1, spare_07_dff_0). Each row of a cluster has a tie-low
 cell, spare_NN_tie_R, whose net spare_NN_low_R holds every input of the
 row's spares (at most 18). Every output is left open. The flip-flops have D
-tied low and take clk_core, so that the timer finds no unclocked register.
-Each cluster's two flip-flops hang below a clock buffer of their own,
-clkbuf_spare_NN_clock, which the clock tree treats as one more region. The
-spare flip-flops are on no scan chain.
+tied low and are on no scan chain. They join the clock tree only after its
+regions, taps and nodes are fixed: a flip-flop takes the nearest ungated
+clk_core leaf net within 30 µm that drives at most 18 sinks, and a
+flip-flop with no such leaf has its clock pin tied low, on the tie net of
+its D pin. Ungated leaves lie only under the free regions of clk_core, so
+most spare flip-flops are tied. The table below gives each one's clock
+pin, from the clock tree stage's report 5_1_spares_clock.rpt.
+
+.. table:: Spare flip-flop clock pins, run R30
+
+   ========  ========================  ========================
+   Cluster   dff_0                     dff_1
+   ========  ========================  ========================
+   spare_00  tied low                  tied low
+   spare_01  clkbuf_leaf_566, 5.1 µm   clkbuf_leaf_566, 4.9 µm
+   spare_02  tied low                  tied low
+   spare_03  tied low                  tied low
+   spare_04  tied low                  tied low
+   spare_05  tied low                  tied low
+   spare_06  tied low                  tied low
+   spare_07  clkbuf_leaf_565, 5.5 µm   clkbuf_leaf_565, 5.8 µm
+   spare_08  tied low                  tied low
+   spare_09  tied low                  tied low
+   spare_10  tied low                  tied low
+   spare_11  tied low                  tied low
+   spare_12  tied low                  tied low
+   spare_13  tied low                  tied low
+   spare_14  tied low                  tied low
+   spare_15  tied low                  tied low
+   spare_16  tied low                  tied low
+   spare_17  tied low                  tied low
+   spare_18  clkbuf_leaf_577, 18.2 µm  clkbuf_leaf_577, 17.9 µm
+   spare_19  clkbuf_leaf_597, 19.9 µm  clkbuf_leaf_597, 19.7 µm
+   spare_20  tied low                  tied low
+   spare_21  tied low                  tied low
+   spare_22  tied low                  tied low
+   spare_23  tied low                  tied low
+   spare_24  clkbuf_leaf_572, 22.0 µm  clkbuf_leaf_572, 21.8 µm
+   spare_25  clkbuf_leaf_595, 7.2 µm   clkbuf_leaf_595, 7.5 µm
+   spare_26  tied low                  tied low
+   spare_27  clkbuf_leaf_577, 26.6 µm  clkbuf_leaf_577, 26.9 µm
+   spare_28  tied low                  tied low
+   spare_29  tied low                  tied low
+   spare_30  tied low                  tied low
+   spare_31  tied low                  tied low
+   spare_32  tied low                  tied low
+   spare_33  tied low                  tied low
+   spare_34  tied low                  tied low
+   spare_35  tied low                  tied low
+   spare_36  tied low                  tied low
+   spare_37  tied low                  tied low
+   spare_38  tied low                  tied low
+   spare_39  tied low                  tied low
+   spare_40  tied low                  tied low
+   spare_41  tied low                  tied low
+   spare_42  tied low                  tied low
+   spare_43  clkbuf_leaf_575, 22.0 µm  clkbuf_leaf_575, 21.8 µm
+   spare_44  clkbuf_leaf_574, 13.9 µm  clkbuf_leaf_574, 13.7 µm
+   spare_45  tied low                  tied low
+   spare_46  tied low                  tied low
+   spare_47  tied low                  tied low
+   spare_48  tied low                  tied low
+   spare_49  tied low                  tied low
+   ========  ========================  ========================
+
+An ECO that uses a tied flip-flop connects its clock pin to the nearest
+leaf net of the domain it needs, gated or free, and repairs hold at FF on
+the paths into and out of it, since a leaf net carries the arrival of its
+region and the flip-flop was not balanced into it. Sign-off's structure,
+rtl and crossings checks pass with the tied flip-flops and need no entry in
+the configuration.
 
 The spares are added before global placement and fixed, so the logic is
 placed around them. They are FIRM, and all but the flip-flops are dont_touch,
@@ -456,8 +523,9 @@ of the classes it lists.
 
 The place of each cluster is listed in the build's reports/spares.rpt, and
 ``python3 scripts/integration_figures.py --build build --run RUN --spares``
-prints this section's table and figures from any build that has reached
-placement.
+prints this section's first table and figures from any build that has
+reached placement, and ``--spare-clocks`` the clock pins from one that has
+reached the clock tree.
 
 =========================
 11 Refreshing the views

@@ -923,10 +923,10 @@ row of at most four cuts at a 0.114 µm pitch, and the stacks on the register
 files have four V5 cuts, against one elsewhere.
 
 The clocks enter on the west edge. The divider cluster stands beside the
-clk_core pin, and the clk_core, clk_div4 and clk_ring trees each run from
-their entry to a root node at the centre of their taps (section 11.5). The
-root of clk_core stands in the corridor's middle band, beside the uplink
-fence. Trunk, node and tap buffers are fixed at their sites, and the logic
+clk_core pin. The clk_core and clk_div4 trees run from their entry to two
+root buffers on the entry's line, and clk_ring to its one tap (section
+11.5). The root of clk_core stands in the corridor's middle band, beside the
+uplink fence. Trunk, node and tap buffers are fixed at their sites, and the logic
 is legalized around them. Every clock net that drives no register is routed
 on M6 and M7, so the wires that cross the uplink bus run on M6. SRAM clock
 pins are balanced with the registers that exchange data with them, and each
@@ -1004,7 +1004,7 @@ The clock tree is built to the budgets below.
    ===============================================================  ======  =====================================================
    Figure                                                           Limit   Budget
    ===============================================================  ======  =====================================================
-   clk_core insertion                                               350 ps  320 ps
+   clk_core insertion                                               350 ps  340 ps at the clock tree stage
    divided-clock insertion                                          420 ps  380 ps, 125 ps of it from the clk_core pin to the
                                                                             divided root buffers and 255 ps below them
    skew within a domain, leaf registers                             80 ps   60 ps
@@ -1015,74 +1015,103 @@ The limits are the specification's and apply at SS, 0.63 V, 100 °C with 5%
 OCV. Hold is also checked at FF. The crossing registers include the SRAM
 clock pins of section 6.4.
 
-Each tree is a trunk from its entry to a root node, one or two levels of
-four-way nodes and taps, and below each tap the region roots: a copy of a
-clock gate standing among its own registers, a buffer over free registers,
-an SRAM's own buffer, or an SRAM's own clock gate over that buffer. Copies
-of a gate never clock an SRAM. A region root drives leaf buffers of at most
-20 sinks within 30 µm. The region roots are grouped into taps by k-means,
-at most a quarter above the mean group size, and the taps into nodes the
-same way, so every root hangs from its nearest tap and every tap is at the
-same depth. Delay is added only at a region root whose latest sink is early,
-one BUFx4 for each 35 ps, so no region passes the latest sink of its clock
-and the latest sink's path carries no delay buffer.
+Each tree is a trunk from its entry to its root buffers, taps, one level
+of nodes between them where a clock has more than 64 region roots, and
+below each tap the region roots: a copy of a clock gate standing among its
+own registers, a buffer over free registers, an SRAM's own buffer, or an
+SRAM's own clock gate over that buffer. Copies of a gate never clock an
+SRAM. A region root drives leaf buffers of at most 20 sinks within 30 µm.
+Delay is added only at a region root whose latest sink is early, one BUFx4
+for each 35 ps, so no region passes the latest sink of its clock and the
+latest sink's path carries no delay buffer.
 
-The distances come from the floorplan. clk_core enters at x = 0 µm, y =
-110 µm, and the centre of its taps lies near x = 170 µm, y = 120 µm, in the
-middle band (y = 88 to 131 µm between the macro rows and their halos). The
-trunk covers 170 µm. The latest sinks are in the east column and the far
-corners, 250 to 270 µm from the root along the axes, which the tree covers
-as a root-to-level-1 hop of up to 120 µm (100 µm in the budget of release
-1.0), a level-1-to-tap hop of up to 60 µm, a tap-to-region hop of up to 40
-µm and the region's 30 µm to its leaves and sinks. Every clock net that
-drives no register is routed on M6 and M7, whose 12.5 and 11.9 Ω a
-micrometre at minimum width (the kit's RC table, which the flow reads)
-against M5's 19.3 Ω make those hops fit, and the trunk and node nets take
-twice the spacing at the layers' own width: the kit's rules allow no even
-multiple of the minimum width on M6 and M7 (DR-31), so the double width
-with which the clock tree stage routes them is narrowed after routing. The
-table below gives the budget of the latest
-clk_core sink at SS stage by stage, from the kit's SS Liberty and the M6
-and M7 wire, beside what run R24 and the fourth tree's trial read at that
-stage. All three are arrival times with the constraints' 5% late derate on
-placement parasitics. R24's latest sink was an SRAM below a copied gate, so
-its last row is the SRAM's buffer.
+The floor of clk_core's insertion is set by the far corners. clk_core
+enters at x = 0 µm, y = 110 µm, and its farthest sinks lie near (325, 3)
+µm, 432 µm away along the axes. A root off the port's line, or a node that
+sends a path out and back, adds to that length, so the root stands on the
+port's line at the point where the path east to the farthest region root
+and the path back west to the farthest one are equal (x = 181 µm, in the
+middle band, y = 88 to 131 µm between the macro rows and their halos). It
+is two BUFx24 side by side, one for the inputs west of it and one for
+those east of it, fed by one BUFx24 trunk stage of 178 µm at the port. The
+region roots are split into the four quarters around the root, and each
+quarter into taps by k-means, twenty taps in all in proportion to the
+roots, at most a quarter above the mean group size. A quarter with one or
+two taps feeds them from the root buffer. Otherwise its taps are grouped
+into nodes of at most four, and each node stands on the line from the root
+to its taps' centroid where the longest of root hop squared plus tap hop
+squared is least and no tap's path is longer than the direct path to the
+farthest one. clk_div4 has 61 region roots and takes a tap for about eight
+of them, with no nodes.
+
+Every clock net that drives no register is routed on M6 and M7, whose 12.5
+and 11.9 Ω a micrometre at minimum width (the kit's RC table, which the flow
+reads) against M5's 19.3 Ω make those hops fit, and the trunk and node nets
+take twice the spacing at the layers' own width. The kit's rules allow no
+even multiple of the minimum width on M6 and M7 (DR-31), and the next
+listed width, 160 nm, blocks five to seven tracks, so a hop that needs less
+resistance is split by a buffer. No stage after the clock tree changes the
+rule (DR-33).
+
+Spare flip-flops join the tree only after its regions, taps and nodes are
+fixed, each to an ungated clk_core leaf net within 30 µm that drives at most
+18 sinks. A spare flip-flop with no such leaf has its clock pin tied low
+(DR-35, integration notes section 10). As regions of their own, R27's 100
+spare flip-flops added 50 roots to clk_core's 164.
+
+The table below gives the budget of the latest clk_core sink at SS stage by
+stage, from the kit's SS Liberty and the M6 and M7 wire, beside what run
+R27 and the trial of run R29 (t13, the structure above on R27's placement)
+read at the clock tree stage. All three are arrival times with the
+constraints' 5% late derate on placement parasitics. R27's latest sink was
+u_rotator.g_step[3].x_shift[8] at (139.5, 93.4) µm, reached through a node
+at (98.0, 60.2) µm, and R29's is u_rotator.y_times_5[8] at (46.2, 38.1) µm
+in the south-west corner.
 
 .. table:: clk_core latency of the latest sink at SS
 
    ====================================================  ======  =====  =====
-   Stage                                                 Budget  R24    Trial
+   Stage                                                 Budget  R27    R29
    ====================================================  ======  =====  =====
-   port, with the driving cell of the constraints        21      21.1   26.1
-   port buffer and trunk buffer, BUFx24, 170 µm          80      80.2   83.4
-   root node to a level-1 node, BUFx24, up to 120 µm     55      81.0   58.7
-   level-1 node to a tap, BUFx16f, up to 60 µm           45      62.8   49.2
-   tap to the region root, up to 40 µm                   40      48.1   47.0
-   delay buffers at the region root                      0       33.6   0
-   clock gate, ICGx4                                     40      35.9   48.8
-   leaf buffer, BUFx12, 20 sinks within 30 µm            39      40.9   37.1
-   total                                                 320     403.6  350.3
+   port, with the driving cell of the constraints        26      25.8   25.8
+   trunk to the root buffers, BUFx24                     72      87.8   72.4
+   root buffer to a node, BUFx24, up to 125 µm           68      73.2   68.9
+   node to a tap, BUFx16f, up to 100 µm                  58      60.3   59.0
+   tap to the region root                                40      53.7   39.7
+   delay buffers at the region root                      0       0      0
+   clock gate, ICGx4                                     38      36.7   37.2
+   leaf buffer, BUFx12, 20 sinks within 30 µm            38      32.8   35.3
+   total                                                 340     370.3  338.3
    ====================================================  ======  =====  =====
+
+R27's trunk was a port buffer and a trunk buffer over 198 µm to a root at
+(179.2, 130.4) µm. A routed and extracted tree has read 3 to 4 ps more than
+its clock tree stage (R24, R27), which the 10 ps between the plan and the
+limit covers.
 
 The divided clocks start at the divider. Both divider flops take clk_core
 from one buffer on the port net, so neither ripples through the other.
 Each divider flop's QN drives only its inverter and one buffer toward the
 divider's own logic, and the inverter drives only its multiplexer, so that
-the leg from the clk_core pin to the clk_div4 multiplexer input reads 125.5
-ps and to the clk_div4 root buffer 153.0 ps in the trial (R24 142.8 and
-169.1 ps, budget 125 ps to the root buffer). clk_div2's leg reads 128.7 ps to
-its multiplexer input. Below the root buffer clk_div4 follows the same
-structure as clk_core and has 255 ps. clk_div2 and clk_ul each serve one
+the leg from the clk_core pin to the clk_div4 multiplexer input reads 127.2
+ps and to the clk_div4 multiplexer's buffer 152.9 ps in R29's trial (R24
+142.8 and 169.1 ps, budget 125 ps). clk_div2's leg reads 127.4 ps to its
+multiplexer input. Below that buffer clk_div4 reads 197.1 ps to its latest
+sink (350.0 ps in all) in R29's trial, within the 255 ps of its budget. clk_div2 and clk_ul each serve one
 interface in one place and take the tool's own tree. The multiplexers'
 bypass inputs are delayed at SS by whole BUFx4 stages to match the divider
 leg, so that the trees keep their skew in shift mode, and that delay is
 part of the structure, not padding.
 
-The trial tree (run R26, the clock tree stage alone on a placement of the
-per-SRAM gate netlist at 4 threads) reads clk_core 307.3 to 350.3 ps, clk_div4 344.4 to
-380.5 ps and clk_div2 358.0 ps at SS on placement parasitics, against R24's
-403.6, 436.5 and 403.6 ps. It still misses the budget at the gate and the
-trunk, and the divider leg misses by 28 ps.
+The crossings stay inside the balanced tree. No sink is fed from the trunk
+ahead of the root, since the serializer's pairing registers lie under O0
+and O1 near the port and the grid SRAMs' clock pins are partners of
+clk_div4. clk_div2 takes whole BUFx4 stages behind its multiplexer's
+buffer, added one at a time on measured arrivals until it is less than
+half a stage early against the clk_core registers it exchanges data with.
+In the trial of run R29 the clk_core to clk_div4 and clk_core to clk_div2
+crossing skews read 37.6 and 31.1 ps in func and 32.6 and 31.0 ps in shift
+at global route (DR-34).
 
 11.6 Path budgets
 -----------------

@@ -334,3 +334,15 @@ has no figure. A dash means the stage was not reached.
      - 97,479 (sign-off)
      - 55.6% (13,604.9 µm², sign-off)
      - r27_release_1_1_build.rst
+   * - R29
+     - 7c237c0 (trial t13)
+     - clock tree stage alone, twelve trials; t13 through hold and global
+       route
+     - -3.0 (global route, after repair)
+     - -5.1
+     - \-
+     - 0
+     - \-
+     - 98,066 (clock tree stage)
+     - \-
+     - r29_cts_fifth_structure.rst

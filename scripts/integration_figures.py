@@ -318,6 +318,28 @@ def read_spares(build):
     return {"kinds": kinds, "figures": figures}
 
 
+def read_spare_clocks(build):
+    path = os.path.join(build.design, "reports", "5_1_spares_clock.rpt")
+    flops = {}
+    for line_number, line in enumerate(read_lines(path), 1):
+        fields = line.split()
+        if not fields or line.startswith("#") or fields[0] == "flop":
+            continue
+        match = re.fullmatch(r"(spare_\d+)_dff_(\d+)", fields[0])
+        if not match or len(fields) != 4 or fields[1] != "clk_core":
+            fail(f"{path}:{line_number}: unparsed line '{line}'")
+        if fields[2] == "tied_low":
+            connection = None
+        elif re.fullmatch(r"clkbuf_leaf_\d+", fields[2]):
+            connection = (fields[2], number(fields[3], path, line_number))
+        else:
+            fail(f"{path}:{line_number}: unparsed line '{line}'")
+        flops.setdefault(match.group(1), {})[int(match.group(2))] = connection
+    if not flops:
+        fail(f"{path}: no spare flip-flops")
+    return flops
+
+
 def read_slews(build, corner):
     path = os.path.join(build.design, "views", "sdc", f"slews_{corner}.tcl")
     lowest, highest = {}, {}
@@ -511,6 +533,29 @@ def spare_figures(spares):
     ]
 
 
+def spare_clock_table(build, spare_clocks):
+    rows = []
+    for cluster in sorted(spare_clocks):
+        flops = spare_clocks[cluster]
+        cells = []
+        for index in (0, 1):
+            if index not in flops:
+                fail(f"5_1_spares_clock.rpt: {cluster}_dff_{index} is missing")
+            connection = flops[index]
+            cells.append("tied low" if connection is None else f"{connection[0]}, {connection[1]:.1f} \u00b5m")
+        rows.append([cluster] + cells)
+    return rst_table(f"Spare flip-flop clock pins, run {build.run}", ["Cluster", "dff_0", "dff_1"], rows)
+
+
+def spare_clock_figures(spare_clocks):
+    connections = [connection for flops in spare_clocks.values() for connection in flops.values()]
+    joined = [connection for connection in connections if connection is not None]
+    farthest = max((distance for _, distance in joined), default=0.0)
+    return [["10", "spare flip-flops on leaf nets, tied low",
+             f"{len(joined)} (at most {farthest:.1f} \u00b5m from the leaf buffer), {len(connections) - len(joined)}",
+             "reports/5_1_spares_clock.rpt"]]
+
+
 def comparison_table(build, abstracts):
     rows = []
     for run in ABSTRACT_RUNS:
@@ -536,7 +581,7 @@ def worst(entries, pick=max):
     return pick(entries, key=lambda entry: entry[0])
 
 
-def text_figures(build, abstracts, signoff, uplink, lengths, slews, loads, spares):
+def text_figures(build, abstracts, signoff, uplink, lengths, slews, loads, spares, spare_clocks):
     rows = []
 
     def add(section, name, value, source):
@@ -624,6 +669,7 @@ def text_figures(build, abstracts, signoff, uplink, lengths, slews, loads, spare
             f"{value:.1f} ps ({port}), ul_in up to {ul_in[0]:.1f} ps", f"port_loads.tcl, {corner}")
 
     rows += spare_figures(spares)
+    rows += spare_clock_figures(spare_clocks)
     return rst_table(f"Figures quoted in the text, run {build.run}", ["Section", "Figure", "Value", "Source"], rows)
 
 
@@ -643,10 +689,18 @@ def main():
                         help="a check that did not run on this build")
     parser.add_argument("--spares", action="store_true",
                         help="section 10 only, from a build that has reached placement")
+    parser.add_argument("--spare-clocks", action="store_true",
+                        help="the spare flip-flops' clock pins only, from a build that has reached the clock tree")
     args = parser.parse_args()
 
     try:
         build = Build(args)
+        if args.spare_clocks:
+            spare_clocks = read_spare_clocks(build)
+            print(spare_clock_table(build, spare_clocks))
+            print(rst_table(f"Figures quoted in section 10, run {build.run}", ["Section", "Figure", "Value", "Source"],
+                            spare_clock_figures(spare_clocks)))
+            return 0
         spares = read_spares(build)
         if args.spares:
             print(spare_table(build, spares))
@@ -660,6 +714,7 @@ def main():
         lengths = read_chains(build)
         slews = {corner: read_slews(build, corner) for corner in CORNERS}
         loads = {corner: read_port_loads(build, corner) for corner in CORNERS}
+        spare_clocks = read_spare_clocks(build)
         tables = [
             insertion_table(build, abstracts),
             arrival_table(build, signoff, clock_checks),
@@ -667,7 +722,8 @@ def main():
             chain_table(build, lengths),
             comparison_table(build, abstracts),
             spare_table(build, spares),
-            text_figures(build, abstracts, signoff, uplink, lengths, slews, loads, spares),
+            spare_clock_table(build, spare_clocks),
+            text_figures(build, abstracts, signoff, uplink, lengths, slews, loads, spares, spare_clocks),
         ]
     except FigureError as error:
         print(f"Error: integration_figures: {error}", file=sys.stderr)

@@ -73,6 +73,7 @@
   "bench": {
     "top": "ilheus_ifft_tb",
     "files": [
+      "tb/clock_order_cells.sv",
       "tb/ilheus_ifft_tb.sv"
     ],
     "inc": [],

@@ -113,7 +113,7 @@ def run_name(plusargs):
 def simulate(repo, binary, work, plusargs, mode, period, timeout):
     name = run_name(plusargs)
     log = os.path.join(work, f"{mode}.{name}.log")
-    command = [binary, "+verilator+seed+1"] + plusargs.split() + [f"+period_ns={period}"]
+    command = [binary, "+verilator+seed+1"] + plusargs.split() + [f"+period_ns={period}", "+crossing_cells"]
     if mode == "silicon":
         command.append("+silicon_order")
     try:

@@ -128,6 +128,7 @@ module ilheus_ifft_tb;
   int    error_count = 0;
 
   task automatic finish_bench();
+    check_clock_order();
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -182,6 +183,26 @@ module ilheus_ifft_tb;
       #(UL_PERIOD_NS / 2.0);
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Clock order
+  // ---------------------------------------------------------------------------
+
+  // The divider multiplexer cells of tb/clock_order_cells.sv raise clk_div2
+  // and clk_div4 in the same step as clk_core, so that the divided side of
+  // every crossing samples as in silicon. The crossing-order runs bring cells
+  // of their own and judge the order themselves (+crossing_cells).
+  always_comb clock_order::core_reset = (core_rst_n !== 1'b1);
+
+  function automatic void check_clock_order();
+    if ($test$plusargs("crossing_cells"))
+      return;
+    if (clock_order::cells != 2)
+      fail($sformatf("%0d divider multiplexer cells in silicon order, expected 2", clock_order::cells));
+    else if (clock_order::early_edges == 0 || clock_order::late_edges != 0)
+      fail($sformatf("divided clocks: %0d rising edges with clk_core, %0d after the divider flop",
+                     clock_order::early_edges, clock_order::late_edges));
+  endfunction
 
   // Edge counters. The interface processes act SETTLE_NS after a rising
   // edge, when the counters already hold the number of that edge.

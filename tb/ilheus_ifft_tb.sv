@@ -1155,6 +1155,63 @@ module ilheus_ifft_tb;
   // again: the command after the head with one beat (symbol_lost and
   // short_symbol), the next with one beat too many (long_symbol), and one for
   // a disabled slot (packet_dropped). Their output is not compared.
+  // A three-beat packet for the next command that expects a packet, whose
+  // tlast beat is held back until the loader has taken the first two. Then
+  // a STATUS write clears short_symbol, and the tlast beat is taken at the
+  // first clk_div4 edge at least after_ns past the edge that presents the
+  // write's data word.
+  //
+  // The clear level is high for four clk_ring cycles from the next edge, and
+  // the loader sees it two clk_div4 edges late. The loader ends the packet
+  // and sets short_symbol one clk_div4 cycle after taking its tlast beat. An
+  // event is therefore lost for a beat taken 13.8 to 53.8 ns after that edge,
+  // or to 43.8 ns with a level of only three cycles. 47 ns aims at the middle
+  // of the fourth cycle.
+  task automatic short_symbol_during_clear(real after_ns, bit kept);
+    logic [7:0]  tuser;
+    logic [31:0] status;
+    int          tlast_beat;
+    real         div4_ns = 4.0 * core_period_ns;
+    realtime     word_edge, taken_after, limit;
+    do
+      tuser = order_next();
+    while (slot_config[tuser[7:5]][27:18] < 10'd3);
+    append_packet(tuser, 3);
+    tlast_beat = input_count - 1;
+    in_limit   = tlast_beat;
+    in_run     = 1'b1;
+
+    // The loader holds the packet once both beats have left its buffer
+    limit = $realtime + 50us;
+    while ((in_taken < tlast_beat || s_axis_tready !== 1'b1) && $realtime < limit)
+      wait_div4_edge();
+    if (in_taken < tlast_beat) begin
+      fail($sformatf("errors: the loader took %0d of the first 2 beats of packet %02h", in_taken + 2 - tlast_beat, tuser));
+      return;
+    end
+    repeat (4)
+      wait_div4_edge();
+
+    ring_drain();
+    ring_write(ADDR_STATUS, 32'h1 << ST_SHORT);
+    while (ring_tx.size() > 1)
+      ring_cycles(1);
+    word_edge = $realtime - TASK_NS;
+    do
+      wait_div4_edge();
+    while ($realtime - TASK_NS + 2.0 * div4_ns < word_edge + after_ns);
+    in_limit    = MAX_INPUT;
+    taken_after = $realtime - TASK_NS + 2.0 * div4_ns - word_edge;
+
+    ring_cycles(12);
+    ring_read(ADDR_STATUS, status);
+    if (status[ST_SHORT] !== kept)
+      fail($sformatf("errors: tlast of short packet %02h taken %0.1f ns after the data word of a short_symbol clear: STATUS %08h, short_symbol %s",
+                     tuser, taken_after, status, kept ? "lost" : "kept"));
+    if (status[ST_SHORT])
+      clear_status_bits(10'd1 << ST_SHORT);
+  endtask
+
   task automatic test_errors();
     logic [9:0] loader_bits = (10'd1 << ST_SYMBOL_LOST) | (10'd1 << ST_DROPPED)
                             | (10'd1 << ST_SHORT) | (10'd1 << ST_LONG) | (10'd1 << ST_FILLER);
@@ -1196,6 +1253,11 @@ module ilheus_ifft_tb;
                      beats_left - beats_before));
     core_cycles(400);
     clear_status_bits(loader_bits);
+
+    // A short symbol in the fourth clk_ring cycle of its clear is lost, and
+    // one eight cycles after the data word of the clear is kept.
+    short_symbol_during_clear(47.0, 1'b0);
+    short_symbol_during_clear(80.0, 1'b1);
   endtask
 
   // ---------------------------------------------------------------------------

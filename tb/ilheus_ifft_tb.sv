@@ -1097,6 +1097,24 @@ module ilheus_ifft_tb;
     in_limit = MAX_INPUT;
     finish_case(400.0);
 
+    // A core reset with saturating symbols inside the IFFT leaves their
+    // samples in the delay lines, and the segments after the reset are not
+    // real. Their butterflies on those samples must not set ifft_saturation.
+    ring_write(ADDR_CONTROL, 32'h0);
+    ring_drain();
+    core_reset();
+    bring_up(1'b0);
+    start_stream(0, 0);
+    wait_output(symbol_first[2] + 100, 200.0);
+    stop_stream();
+    ring_write(ADDR_CONTROL, 32'h0);
+    ring_drain();
+    load_case("short");
+    core_reset();
+    bring_up(1'b0);
+    start_stream(0, 0);
+    finish_case(200.0);
+
     // One symbol that saturates the W64 multiplier and nothing else, in the
     // first segment after a core reset, while the other segment entries
     // still hold no real symbol

@@ -1152,16 +1152,70 @@ module ilheus_ifft_tb;
                    cycles, first_taken, in_taken, out_index));
   endtask
 
+  // Main-pass samples in the first beats of the case's output. A symbol's CP
+  // beats come first, and reading them frees no word of the output buffer.
+  function automatic int main_samples(int beats);
+    int samples = 0;
+    for (int s = 0; s < symbol_count && symbol_first[s] < beats; s++) begin
+      int cp_beats = symbol_mem[s][15:0] / 2;
+      int sent     = (beats < symbol_first[s + 1] ? beats : symbol_first[s + 1]) - symbol_first[s];
+      if (sent > cp_beats)
+        samples += 2 * (sent - cp_beats);
+    end
+    return samples;
+  endfunction
+
+  // At the end of a hold the IFFT has stopped with the output buffer full, so
+  // its input stands BUFFER_SAMPLES + IFFT_LATENCY past the main-pass samples
+  // read out. The loader takes its next beat when the feeder has finished
+  // that symbol, which needs room for the rest of it, and the port must have
+  // sent just the main-pass samples that make that room. RESUME_SLACK covers
+  // the samples between the CP reader and the port, the feeder's period of
+  // lookahead and the loader's restart.
+  localparam int BUFFER_SAMPLES = 5120;
+  localparam int IFFT_LATENCY   = 4124;
+  localparam int RESUME_SLACK   = 64;
+
+  task automatic check_resume(int release_beats);
+    int      held_in  = in_taken;
+    int      position = main_samples(release_beats) + BUFFER_SAMPLES + IFFT_LATENCY;
+    int      first = 0;
+    int      last  = 0;
+    int      wanted, sent;
+    realtime limit = $realtime + 50us;
+    for (int s = 0; s < symbol_count && last <= position; s++) begin
+      first = last;
+      last += symbol_mem[s][31:16];
+    end
+    if (last <= position || position - first < RESUME_SLACK || last - position <= RESUME_SLACK) begin
+      fail($sformatf("%s: the IFFT input at %0d after the hold is too near a symbol boundary (%0d, %0d) to judge",
+                     case_name, position, first, last));
+      return;
+    end
+    while (in_taken == held_in && $realtime < limit)
+      core_cycles(8);
+    wanted = last - BUFFER_SAMPLES - IFFT_LATENCY;
+    sent   = main_samples(out_index);
+    if (in_taken == held_in)
+      fail($sformatf("%s: no input beat taken within 50 us of the end of the hold", case_name));
+    else if (sent > wanted + RESUME_SLACK || sent < wanted - RESUME_SLACK)
+      fail($sformatf("%s: input resumed after %0d main-pass output samples, expected %0d (symbol end %0d at IFFT input %0d)",
+                     case_name, sent, wanted, last, position));
+  endtask
+
   // Seed 2 holds the output from its first beat, so that every buffer fills
   // from nearly empty. Seed 1 holds it in steady traffic.
   task automatic test_random();
+    int release_beats;
     load_case($sformatf("random%0d", seed));
     power_up();
     bring_up();
     start_stream(25, 30);
     wait_output(seed == 2 ? 1 : expected_count / 5, 200.0);
     hold_output(20480, 4096);
+    release_beats = out_index;
     out_stall_pct = 30;
+    check_resume(release_beats);
     finish_case(400.0);
   endtask
 

@@ -93,7 +93,8 @@
       "+test=reset_ring",
       "+test=reset_ul",
       "+test=reset_all",
-      "+test=ring"
+      "+test=ring",
+      "+test=reset_ul +zero_delay_order"
     ]
   },
   "spec": "doc/spec.rst",

@@ -9,12 +9,17 @@ package clock_order;
   // Driven by the bench from its core reset port, active high
   bit     core_reset;
 
+  // Set by +zero_delay_order, which leaves the divided clocks as plain flop
+  // outputs
+  bit     zero_delay;
+
   // div2_q as the clk_div2 multiplexer sees it
   logic   div2_state = 1'b0;
 
   int     cells       = 0;
   longint early_edges = 0;
   longint late_edges  = 0;
+  longint flop_edges  = 0;
 
 endpackage
 
@@ -57,6 +62,7 @@ module AO22x2_ASAP7_75t_R (
     end
     if (divide_by_two || divide_by_four)
       clock_order::cells++;
+    clock_order::zero_delay = $test$plusargs("zero_delay_order");
   end
 
   always @(A1 or divide_by_two)
@@ -72,23 +78,23 @@ module AO22x2_ASAP7_75t_R (
   // Next edge of the divider, held while clk_core is high
   always_latch begin
     if (!B1) begin
-      predicting = divide_by_two || divide_by_four && quiet_edges >= 3;
-      if (divide_by_two)
-        rise_due = !A1;
-      else
-        rise_due = predicting && !A1 && !clock_order::div2_state;
+      predicting = !clock_order::zero_delay && (divide_by_two || divide_by_four && quiet_edges >= 3);
+      rise_due   = predicting && !A1 && (divide_by_two || !clock_order::div2_state);
     end
   end
 
   assign Y = (A1 & A2) | (B1 & B2) | (B1 & A2 & rise_due);
 
-  // Rising edges in functional mode, early or with the divider flop
+  // Rising edges in functional mode: with clk_core, after the divider flop
+  // where an early one was due, or after it by design
   always @(posedge Y) begin
-    if (A2 && predicting) begin
-      if (A1)
+    if (A2 && (divide_by_two || divide_by_four)) begin
+      if (!A1)
+        clock_order::early_edges++;
+      else if (predicting)
         clock_order::late_edges++;
       else
-        clock_order::early_edges++;
+        clock_order::flop_edges++;
     end
   end
 

@@ -190,18 +190,24 @@ module ilheus_ifft_tb;
 
   // The divider multiplexer cells of tb/clock_order_cells.sv raise clk_div2
   // and clk_div4 in the same step as clk_core, so that the divided side of
-  // every crossing samples as in silicon. The crossing-order runs bring cells
-  // of their own and judge the order themselves (+crossing_cells).
+  // every crossing samples as in silicon. A source that changes at a shared
+  // edge is a race in silicon, so one run keeps the zero-delay order, in
+  // which the divided side samples after the edge (+zero_delay_order). The
+  // crossing-order runs bring cells of their own and judge the order
+  // themselves (+crossing_cells).
   always_comb clock_order::core_reset = (core_rst_n !== 1'b1);
 
   function automatic void check_clock_order();
+    bit silicon = !$test$plusargs("zero_delay_order");
     if ($test$plusargs("crossing_cells"))
       return;
     if (clock_order::cells != 2)
-      fail($sformatf("%0d divider multiplexer cells in silicon order, expected 2", clock_order::cells));
-    else if (clock_order::early_edges == 0 || clock_order::late_edges != 0)
-      fail($sformatf("divided clocks: %0d rising edges with clk_core, %0d after the divider flop",
-                     clock_order::early_edges, clock_order::late_edges));
+      fail($sformatf("%0d divider multiplexer cells found, expected 2", clock_order::cells));
+    else if (silicon ? clock_order::early_edges == 0 || clock_order::late_edges != 0
+                     : clock_order::early_edges != 0 || clock_order::flop_edges == 0)
+      fail($sformatf("divided clocks in %s order: %0d rising edges with clk_core, %0d late, %0d after the divider flop",
+                     silicon ? "silicon" : "zero-delay", clock_order::early_edges, clock_order::late_edges,
+                     clock_order::flop_edges));
   endfunction
 
   // Edge counters. The interface processes act SETTLE_NS after a rising

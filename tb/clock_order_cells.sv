@@ -36,7 +36,7 @@ endpackage
 // both flops are 0, unless that same pulse loads 01, which needs the root
 // cluster's reset sampler. clk_div4 therefore keeps zero-delay order for
 // three clk_core edges after the core reset port has been low.
-module AO22x2_ASAP7_75t_R (
+module clock_order_ao22 (
   output logic Y,
   input  wire  A1,
   input  wire  A2,
@@ -98,4 +98,18 @@ module AO22x2_ASAP7_75t_R (
     end
   end
 
+endmodule
+
+// The clock tree stage swaps both divider multiplexers to the SLVT cell, and
+// the ECO may swap any AO22 to another threshold.
+module AO22x2_ASAP7_75t_R (output wire Y, input wire A1, input wire A2, input wire B1, input wire B2);
+  clock_order_ao22 u_model (.Y, .A1, .A2, .B1, .B2);
+endmodule
+
+module AO22x2_ASAP7_75t_L (output wire Y, input wire A1, input wire A2, input wire B1, input wire B2);
+  clock_order_ao22 u_model (.Y, .A1, .A2, .B1, .B2);
+endmodule
+
+module AO22x2_ASAP7_75t_SL (output wire Y, input wire A1, input wire A2, input wire B1, input wire B2);
+  clock_order_ao22 u_model (.Y, .A1, .A2, .B1, .B2);
 endmodule

@@ -195,13 +195,19 @@ module ilheus_ifft_tb;
   // which the divided side samples after the edge (+zero_delay_order). The
   // crossing-order runs bring cells of their own and judge the order
   // themselves (+crossing_cells).
+  //
+  // Sign-off's gate-level runs write every kit cell as an assignment, so no
+  // cell is left for the model and those runs keep the zero-delay order. The
+  // log says so.
   always_comb clock_order::core_reset = (core_rst_n !== 1'b1);
 
   function automatic void check_clock_order();
     bit silicon = !$test$plusargs("zero_delay_order");
     if ($test$plusargs("crossing_cells"))
       return;
-    if (clock_order::cells != 2)
+    if (clock_order::cells == 0)
+      note("divided clocks in zero-delay order: no divider multiplexer is a cell of tb/clock_order_cells.sv");
+    else if (clock_order::cells != 2)
       fail($sformatf("%0d divider multiplexer cells found, expected 2", clock_order::cells));
     else if (silicon ? clock_order::early_edges == 0 || clock_order::late_edges != 0
                      : clock_order::early_edges != 0 || clock_order::flop_edges == 0)

@@ -1235,10 +1235,6 @@ module ilheus_ifft_tb;
   // test=errors
   // ---------------------------------------------------------------------------
 
-  // After the case, with its STATUS bits cleared, three more packets set them
-  // again: the command after the head with one beat (symbol_lost and
-  // short_symbol), the next with one beat too many (long_symbol), and one for
-  // a disabled slot (packet_dropped). Their output is not compared.
   // A three-beat packet for the next command that expects a packet, whose
   // tlast beat is held back until the loader has taken the first two. Then
   // a STATUS write clears short_symbol, and the tlast beat is taken at the
@@ -1296,6 +1292,10 @@ module ilheus_ifft_tb;
       clear_status_bits(10'd1 << ST_SHORT);
   endtask
 
+  // After the case, with its STATUS bits cleared, three more packets set them
+  // again: the command after the head with one beat (symbol_lost and
+  // short_symbol), the next with one beat too many (long_symbol), and one for
+  // a disabled slot (packet_dropped). Their output is not compared.
   task automatic test_errors();
     logic [9:0] loader_bits = (10'd1 << ST_SYMBOL_LOST) | (10'd1 << ST_DROPPED)
                             | (10'd1 << ST_SHORT) | (10'd1 << ST_LONG) | (10'd1 << ST_FILLER);

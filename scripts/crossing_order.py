@@ -192,7 +192,7 @@ def main():
     # Table of runs
     if args.mutate:
         print(f"crossing order: planted fault {args.mutate} in a copy of the RTL")
-    print(f"{'run':<24}{'order':<12}{'bench':<7}problems")
+    print(f"{'run':<32}{'order':<12}{'bench':<7}problems")
     totals = {}
     failed = 0
     bench_result = {}
@@ -200,7 +200,7 @@ def main():
         bench_pass, problems, crossings = judge(name, mode, status, text)
         bench_result[(name, mode)] = bench_pass
         failed += bool(problems)
-        print(f"{name:<24}{mode:<12}{'pass' if bench_pass else 'FAIL':<7}"
+        print(f"{name:<32}{mode:<12}{'pass' if bench_pass else 'FAIL':<7}"
               + ("; ".join(problems) if problems else "-"))
         if mode == "zero-delay":
             for crossing, (edges, changed, in_reset, judged, _) in crossings.items():

@@ -334,3 +334,15 @@ has no figure. A dash means the stage was not reached.
      - 97,479 (sign-off)
      - 55.6% (13,604.9 µm², sign-off)
      - r27_release_1_1_build.rst
+   * - R28
+     - 9d67e9e (before) and cfd019a (after), RTL of release 1.1
+     - mutants on RTL: 29 of 30 and 19 of 20 caught (26 and 18 before),
+       survivors 3 and 94
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r28_mutant_tests.rst

@@ -62,8 +62,8 @@ MODE = """
 endmodule
 """
 
-# A planted fault for the self-test: the feed counter leaves reset one element
-# ahead, so every symbol starts off a segment boundary.
+# The planted fault of the self-test makes the feed counter leave reset one
+# element ahead, so that every symbol starts off a segment boundary.
 PLANTED = ("      feed_count_q   <= '0;\n", "      feed_count_q   <= 13'd1;\n")
 
 CELLS = """

@@ -73,6 +73,7 @@
   "bench": {
     "top": "ilheus_ifft_tb",
     "files": [
+      "tb/clock_order_cells.sv",
       "tb/ilheus_ifft_tb.sv"
     ],
     "inc": [],
@@ -92,7 +93,8 @@
       "+test=reset_ring",
       "+test=reset_ul",
       "+test=reset_all",
-      "+test=ring"
+      "+test=ring",
+      "+test=reset_ul +zero_delay_order"
     ]
   },
   "spec": "doc/spec.rst",

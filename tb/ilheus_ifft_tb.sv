@@ -128,6 +128,7 @@ module ilheus_ifft_tb;
   int    error_count = 0;
 
   task automatic finish_bench();
+    check_clock_order();
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -182,6 +183,38 @@ module ilheus_ifft_tb;
       #(UL_PERIOD_NS / 2.0);
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Clock order
+  // ---------------------------------------------------------------------------
+
+  // The divider multiplexer cells of tb/clock_order_cells.sv raise clk_div2
+  // and clk_div4 in the same step as clk_core, so that the divided side of
+  // every crossing samples as in silicon. A source that changes at a shared
+  // edge is a race in silicon, so one run keeps the zero-delay order, in
+  // which the divided side samples after the edge (+zero_delay_order). The
+  // crossing-order runs bring cells of their own and judge the order
+  // themselves (+crossing_cells).
+  //
+  // Sign-off's gate-level runs write every kit cell as an assignment, so no
+  // cell is left for the model and those runs keep the zero-delay order. The
+  // log says so.
+  always_comb clock_order::core_reset = (core_rst_n !== 1'b1);
+
+  function automatic void check_clock_order();
+    bit silicon = !$test$plusargs("zero_delay_order");
+    if ($test$plusargs("crossing_cells"))
+      return;
+    if (clock_order::cells == 0)
+      note("divided clocks in zero-delay order: no divider multiplexer is a cell of tb/clock_order_cells.sv");
+    else if (clock_order::cells != 2)
+      fail($sformatf("%0d divider multiplexer cells found, expected 2", clock_order::cells));
+    else if (silicon ? clock_order::early_edges == 0 || clock_order::late_edges != 0
+                     : clock_order::early_edges != 0 || clock_order::flop_edges == 0)
+      fail($sformatf("divided clocks in %s order: %0d rising edges with clk_core, %0d late, %0d after the divider flop",
+                     silicon ? "silicon" : "zero-delay", clock_order::early_edges, clock_order::late_edges,
+                     clock_order::flop_edges));
+  endfunction
 
   // Edge counters. The interface processes act SETTLE_NS after a rising
   // edge, when the counters already hold the number of that edge.
@@ -1076,6 +1109,24 @@ module ilheus_ifft_tb;
     in_limit = MAX_INPUT;
     finish_case(400.0);
 
+    // A core reset with saturating symbols inside the IFFT leaves their
+    // samples in the delay lines, and the segments after the reset are not
+    // real. Their butterflies on those samples must not set ifft_saturation.
+    ring_write(ADDR_CONTROL, 32'h0);
+    ring_drain();
+    core_reset();
+    bring_up(1'b0);
+    start_stream(0, 0);
+    wait_output(symbol_first[2] + 100, 200.0);
+    stop_stream();
+    ring_write(ADDR_CONTROL, 32'h0);
+    ring_drain();
+    load_case("short");
+    core_reset();
+    bring_up(1'b0);
+    start_stream(0, 0);
+    finish_case(200.0);
+
     // One symbol that saturates the W64 multiplier and nothing else, in the
     // first segment after a core reset, while the other segment entries
     // still hold no real symbol
@@ -1113,22 +1164,133 @@ module ilheus_ifft_tb;
                    cycles, first_taken, in_taken, out_index));
   endtask
 
+  // Main-pass samples in the first beats of the case's output. A symbol's CP
+  // beats come first, and reading them frees no word of the output buffer.
+  function automatic int main_samples(int beats);
+    int samples = 0;
+    for (int s = 0; s < symbol_count && symbol_first[s] < beats; s++) begin
+      int cp_beats = symbol_mem[s][15:0] / 2;
+      int sent     = (beats < symbol_first[s + 1] ? beats : symbol_first[s + 1]) - symbol_first[s];
+      if (sent > cp_beats)
+        samples += 2 * (sent - cp_beats);
+    end
+    return samples;
+  endfunction
+
+  // At the end of a hold the IFFT has stopped with the output buffer full, so
+  // its input stands BUFFER_SAMPLES + IFFT_LATENCY past the main-pass samples
+  // read out. The loader takes its next beat when the feeder has finished
+  // that symbol, which needs room for the rest of it, and the port must have
+  // sent just the main-pass samples that make that room. RESUME_SLACK covers
+  // the samples between the CP reader and the port, the feeder's period of
+  // lookahead and the loader's restart.
+  localparam int BUFFER_SAMPLES = 5120;
+  localparam int IFFT_LATENCY   = 4124;
+  localparam int RESUME_SLACK   = 64;
+
+  task automatic check_resume(int release_beats);
+    int      held_in  = in_taken;
+    int      position = main_samples(release_beats) + BUFFER_SAMPLES + IFFT_LATENCY;
+    int      first = 0;
+    int      last  = 0;
+    int      wanted, sent;
+    realtime limit = $realtime + 50us;
+    for (int s = 0; s < symbol_count && last <= position; s++) begin
+      first = last;
+      last += symbol_mem[s][31:16];
+    end
+    if (last <= position || position - first < RESUME_SLACK || last - position <= RESUME_SLACK) begin
+      fail($sformatf("%s: the IFFT input at %0d after the hold is too near a symbol boundary (%0d, %0d) to judge",
+                     case_name, position, first, last));
+      return;
+    end
+    while (in_taken == held_in && $realtime < limit)
+      core_cycles(8);
+    wanted = last - BUFFER_SAMPLES - IFFT_LATENCY;
+    sent   = main_samples(out_index);
+    if (in_taken == held_in)
+      fail($sformatf("%s: no input beat taken within 50 us of the end of the hold", case_name));
+    else if (sent > wanted + RESUME_SLACK || sent < wanted - RESUME_SLACK)
+      fail($sformatf("%s: input resumed after %0d main-pass output samples, expected %0d (symbol end %0d at IFFT input %0d)",
+                     case_name, sent, wanted, last, position));
+  endtask
+
   // Seed 2 holds the output from its first beat, so that every buffer fills
   // from nearly empty. Seed 1 holds it in steady traffic.
   task automatic test_random();
+    int release_beats;
     load_case($sformatf("random%0d", seed));
     power_up();
     bring_up();
     start_stream(25, 30);
     wait_output(seed == 2 ? 1 : expected_count / 5, 200.0);
     hold_output(20480, 4096);
+    release_beats = out_index;
     out_stall_pct = 30;
+    check_resume(release_beats);
     finish_case(400.0);
   endtask
 
   // ---------------------------------------------------------------------------
   // test=errors
   // ---------------------------------------------------------------------------
+
+  // A three-beat packet for the next command that expects a packet, whose
+  // tlast beat is held back until the loader has taken the first two. Then
+  // a STATUS write clears short_symbol, and the tlast beat is taken at the
+  // first clk_div4 edge at least after_ns past the edge that presents the
+  // write's data word.
+  //
+  // The clear level is high for four clk_ring cycles from the next edge, and
+  // the loader sees it two clk_div4 edges late. The loader ends the packet
+  // and sets short_symbol one clk_div4 cycle after taking its tlast beat. An
+  // event is therefore lost for a beat taken 13.8 to 53.8 ns after that edge,
+  // or to 43.8 ns with a level of only three cycles. 47 ns aims at the middle
+  // of the fourth cycle.
+  task automatic short_symbol_during_clear(real after_ns, bit kept);
+    logic [7:0]  tuser;
+    logic [31:0] status;
+    int          tlast_beat;
+    real         div4_ns = 4.0 * core_period_ns;
+    realtime     word_edge, taken_after, limit;
+    do
+      tuser = order_next();
+    while (slot_config[tuser[7:5]][27:18] < 10'd3);
+    append_packet(tuser, 3);
+    tlast_beat = input_count - 1;
+    in_limit   = tlast_beat;
+    in_run     = 1'b1;
+
+    // The loader holds the packet once both beats have left its buffer
+    limit = $realtime + 50us;
+    while ((in_taken < tlast_beat || s_axis_tready !== 1'b1) && $realtime < limit)
+      wait_div4_edge();
+    if (in_taken < tlast_beat) begin
+      fail($sformatf("errors: the loader took %0d of the first 2 beats of packet %02h", in_taken + 2 - tlast_beat, tuser));
+      return;
+    end
+    repeat (4)
+      wait_div4_edge();
+
+    ring_drain();
+    ring_write(ADDR_STATUS, 32'h1 << ST_SHORT);
+    while (ring_tx.size() > 1)
+      ring_cycles(1);
+    word_edge = $realtime - TASK_NS;
+    do
+      wait_div4_edge();
+    while ($realtime - TASK_NS + 2.0 * div4_ns < word_edge + after_ns);
+    in_limit    = MAX_INPUT;
+    taken_after = $realtime - TASK_NS + 2.0 * div4_ns - word_edge;
+
+    ring_cycles(12);
+    ring_read(ADDR_STATUS, status);
+    if (status[ST_SHORT] !== kept)
+      fail($sformatf("errors: tlast of short packet %02h taken %0.1f ns after the data word of a short_symbol clear: STATUS %08h, short_symbol %s",
+                     tuser, taken_after, status, kept ? "lost" : "kept"));
+    if (status[ST_SHORT])
+      clear_status_bits(10'd1 << ST_SHORT);
+  endtask
 
   // After the case, with its STATUS bits cleared, three more packets set them
   // again: the command after the head with one beat (symbol_lost and
@@ -1175,6 +1337,11 @@ module ilheus_ifft_tb;
                      beats_left - beats_before));
     core_cycles(400);
     clear_status_bits(loader_bits);
+
+    // A short symbol in the fourth clk_ring cycle of its clear is lost, and
+    // one eight cycles after the data word of the clear is kept.
+    short_symbol_during_clear(47.0, 1'b0);
+    short_symbol_during_clear(80.0, 1'b1);
   endtask
 
   // ---------------------------------------------------------------------------

@@ -10,8 +10,9 @@ reading. DR-16 came from the crossing-order simulation of section 5, and DR-17 f
 the routing of runs R18 and R20a. DR-18 to DR-30 come from a review of the
 fourth clock tree, which read only the requirements and the specification's
 sections 10 and 11.5 at commit 9fd51c7 and worked cases through them. DR-31
-came from sign-off's drc check on run R27, and DR-32 to DR-35 from a review
-of the clocking paragraphs and budgets of release 1.2, read by one reviewer. Every fix below is part of the
+came from sign-off's drc check on run R27, DR-32 to DR-35 from a review of
+the clocking paragraphs and budgets of release 1.2, read by one reviewer,
+and DR-36 from the mutant tests of run R28. Every fix below is part of the
 Ilheus-IFFT specification and interface. The status of a row names the run that passed it, or stays planned
 until the run that covers it has a result.
 
@@ -501,6 +502,20 @@ The findings, their fixes and the tests that cover them are listed below.
      - clock tree stage log and report 5_1_spares_clock.rpt; signoff run
        structure, rtl and crossings on R29's tree and on R30
      - planned
+   * - DR-36
+     - The bench ran the clk_core to clk_div2 and clk_div4 crossings in
+       zero-delay order, in which the divided side samples after the shared
+       edge, so a fault in a crossing source that silicon shows (mutant 18,
+       u_out.pair_data_q[2] inverted) passed every run.
+     - medium
+     - tb/clock_order_cells.sv models the divider multiplexer cell so that
+       the RTL builds of the bench raise the divided clocks with clk_core,
+       and a twelfth run (``+test=reset_ul +zero_delay_order``) keeps the
+       old order, so a source that changes at a shared edge fails in one
+       order or the other. Gate-level runs stay in zero-delay order, since
+       sign-off writes the kit cells there as assignments.
+     - signoff run mutants, mutants 18 and 102 (R28)
+     - passed: 29 of 30 and 19 of 20 on cfd019a, mutants 18 and 102 caught
 
 =============
 2 Bench runs

@@ -107,31 +107,27 @@ def macro_stubs(repo):
     return text
 
 
+def append_before_end(path, extra, replace=None):
+    with open(path) as handle:
+        text = handle.read()
+    end = text.rstrip().rfind("endmodule")
+    if end < 0:
+        fail(f"{os.path.basename(path)} has no endmodule")
+    text = text[:end] + extra.lstrip("\n")
+    if replace:
+        if text.count(replace[0]) != 1:
+            fail(f"the planted fault does not apply to {os.path.basename(path)}")
+        text = text.replace(*replace)
+    with open(path, "w") as handle:
+        handle.write(text)
+
+
 def prepare(repo, work, planted):
     rtl = os.path.join(work, "rtl")
     shutil.rmtree(rtl, ignore_errors=True)
     shutil.copytree(os.path.join(repo, "rtl"), rtl)
-    path = os.path.join(rtl, "ifft_fft.sv")
-    with open(path) as handle:
-        text = handle.read()
-    end = text.rstrip().rfind("endmodule")
-    if end < 0:
-        fail("ifft_fft.sv has no endmodule")
-    text = text[:end] + ASSERTION.lstrip("\n")
-    if planted:
-        if text.count(PLANTED[0]) != 1:
-            fail("the planted fault does not apply to ifft_fft.sv")
-        text = text.replace(*PLANTED)
-    with open(path, "w") as handle:
-        handle.write(text)
-    path = os.path.join(rtl, "ilheus_ifft.sv")
-    with open(path) as handle:
-        text = handle.read()
-    end = text.rstrip().rfind("endmodule")
-    if end < 0:
-        fail("ilheus_ifft.sv has no endmodule")
-    with open(path, "w") as handle:
-        handle.write(text[:end] + MODE.lstrip("\n"))
+    append_before_end(os.path.join(rtl, "ifft_fft.sv"), ASSERTION, PLANTED if planted else None)
+    append_before_end(os.path.join(rtl, "ilheus_ifft.sv"), MODE)
     with open(os.path.join(work, "cells.sv"), "w") as handle:
         handle.write(CELLS + macro_stubs(repo))
     return rtl

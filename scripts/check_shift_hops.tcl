@@ -105,14 +105,31 @@ foreach hop $hops {
 # Register clock pins
 # ------------------------------------------------------------------------------
 
+# A spare flip-flop with no leaf net near it has its clock pin on the tie-low
+# net of its cluster (flow/cts.tcl), and is on no chain.
+proc tied_spare {pin} {
+  set name [get_full_name [$pin instance]]
+  if {![regexp {^spare_[0-9]+_dff_[0-9]+$} $name]} {
+    return 0
+  }
+  set net [[[ord::get_db_block] findInst $name] findITerm CLK]
+  set driver [[$net getNet] getFirstOutput]
+  return [expr {$driver ne "NULL" && [string match TIELO* [[[$driver getInst] getMaster] getName]]}]
+}
+
 set clocked [dict create]
 set unclocked {}
+set tied 0
 set register_pins [all_registers -clock_pins]
 foreach pin $register_pins {
   set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
   set arrival [get_property $pin arrival_max_rise]
   if {![llength $clocks] || $arrival eq "" || abs($arrival) > 1e6} {
-    lappend unclocked [get_full_name $pin]
+    if {[tied_spare $pin]} {
+      incr tied
+    } else {
+      lappend unclocked [get_full_name $pin]
+    }
     continue
   }
   foreach clock $clocks {
@@ -229,6 +246,7 @@ puts [format "%-26s %8s" "register clock pins" count]
 foreach clock [lsort [dict keys $clocked]] {
   puts [format "%-26s %8d" "  clocked by $clock" [dict get $clocked $clock]]
 }
+puts [format "%-26s %8d" "  spare, clock tied low" $tied]
 puts [format "%-26s %8d" "  without a clock" [llength $unclocked]]
 puts [format "%-26s %8d" "  all" [llength $register_pins]]
 puts ""
@@ -253,4 +271,4 @@ if {$misses} {
   puts "FAIL  shift_hops  $corner  [llength $unclocked] register clock pins without a clock, [llength $hop_untimed] of [llength $hops] hops and [llength $end_untimed] chain ends untimed"
   exit 1
 }
-puts "PASS  shift_hops  $corner  [llength $register_pins] register clock pins clocked, $hop_timed hops and $end_timed chain ends timed for hold"
+puts "PASS  shift_hops  $corner  [expr {[llength $register_pins] - $tied}] register clock pins clocked, $tied spare flip-flops tied, $hop_timed hops and $end_timed chain ends timed for hold"

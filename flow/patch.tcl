@@ -5,25 +5,22 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/corners.tcl
 
-# After the threshold-voltage swaps (flow/eco_vt.tcl) slew at SS and hold at
-# FF are repaired once more, and only the nets that the repairs touch are
-# routed again; every other wire stays. On R27 one grid write path
+# After the threshold-voltage swaps (flow/eco_vt.tcl) hold at FF is repaired
+# once more, in func and in shift, and only the nets that the repair touches
+# are routed again; every other wire stays. On R27 one grid write path
 # (u_grid.sram_wdata_q[32] to u_grid.u_sram_g1 wd_in[32]) read -1.5 ps at FF
 # in func after the swaps, whose cells were already of the slowest flavour,
-# so no swap could slow it. On R30 sign-off's electrical check found five
-# clock gate SE pins on one repair buffer's net 0.01 to 3.0 ps over the
-# kit's 320 ps slew limit, which the flow's own extraction read alike.
+# so no swap could slow it.
 #
-# Steps (PATCH_STEP): slew, hold_func and hold_shift, each on the SPEF that
+# Steps (PATCH_STEP): hold_func and hold_shift, each on the SPEF that
 # flow/eco.tcl's extract step wrote of its input (PATCH_SPEF), then route.
 # Extraction and timing of the result are flow/eco.tcl's extract and time
 # steps (mk/eco.mk).
 set step $::env(PATCH_STEP)
 set steps {
-  slew       {6_vt.odb                 6_6_patch_slew.odb       func}
-  hold_func  {6_6_patch_slew.odb       6_7_patch_hold_func.odb  func}
-  hold_shift {6_7_patch_hold_func.odb  6_8_patch_hold_shift.odb shift}
-  route      {6_8_patch_hold_shift.odb 6_patch.odb              func}
+  hold_func  {6_vt.odb                 6_6_patch_hold_func.odb  func}
+  hold_shift {6_6_patch_hold_func.odb  6_7_patch_hold_shift.odb shift}
+  route      {6_7_patch_hold_shift.odb 6_patch.odb              func}
 }
 if {![dict exists $steps $step]} {
   puts "Error: PATCH_STEP '$step' is none of [dict keys $steps]"
@@ -33,11 +30,10 @@ lassign [dict get $steps $step] input output mode
 
 # The margin at FF. Only the touched nets get new wires, so the other
 # paths keep their slack; the first ECO, which routes every net again,
-# needs 15 ps (flow/eco.tcl). Slew is repaired to 10% under the limit.
+# needs 15 ps (flow/eco.tcl).
 set hold_margin 5.0
-set slew_margin 10
 
-if {$step in {slew route}} {
+if {$step eq "route"} {
   read_libraries
 } else {
   read_fast_libraries
@@ -47,96 +43,23 @@ set_parasitics
 set_routing_layers -signal [join $signal_layers -] -clock M6-M7
 
 set block [ord::get_db_block]
-set dbu   [$block getDefUnits]
 if {![grt::have_routes]} {
   puts "Error: $input holds no global route guides"
   exit 1
 }
 
 set report [open $report_dir/6_patch_$step.rpt w]
-puts $report "# 6_patch $step, $mode mode, [dict get {slew "SS, extracted parasitics" hold_func "FF, extracted parasitics" hold_shift "FF, extracted parasitics" route routing} $step]"
+puts $report "# 6_patch $step, $mode mode, [expr {$step eq "route" ? "routing" : "FF, extracted parasitics"}]"
 puts $report ""
 
 # ------------------------------------------------------------------------------
-# Repair steps
+# Hold steps
 # ------------------------------------------------------------------------------
 
 proc slack_figures {} {
   return [list \
     [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
-    [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::total_negative_slack_cmd min] * 1e12}] \
-    [sta::max_slew_violation_count]]
-}
-
-# The database instance of a timer instance, whose name the database
-# keeps with escaped brackets
-proc odb_inst {instance} {
-  set name [get_full_name $instance]
-  set inst [$::block findInst $name]
-  if {$inst eq "NULL"} {
-    set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
-  }
-  if {$inst eq "NULL"} {
-    puts "Error: no database instance $name"
-    exit 1
-  }
-  return $inst
-}
-
-# repair_design judges a routed net by its wire-load estimate, and on R30 it
-# buffered four other nets and left the SE pins as they were. Here the
-# extracted wire is judged: the loads that read over the limit less the
-# margin are grouped by place, within 40 um, and each group gets a BUFx4 at
-# its centroid.
-proc repair_slew {} {
-  set_max_transition [expr {320.0 * (1.0 - $::slew_margin / 100.0)}] [current_design]
-  with_output_to_variable text {report_check_types -max_slew -violators}
-  set groups [dict create]
-  foreach line [split $text \n] {
-    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
-    set pin [get_pins $name]
-    if {[get_property $pin direction] ne "input"} continue
-    set net [get_full_name [get_nets -of_objects $pin]]
-    lassign [[odb_inst [$pin instance]] getLocation] x y
-    set placed 0
-    if {[dict exists $groups $net]} {
-      set net_groups [dict get $groups $net]
-      for {set g 0} {$g < [llength $net_groups]} {incr g} {
-        lassign [lindex $net_groups $g] gx gy pins
-        if {abs($gx - $x) + abs($gy - $y) <= 40 * $::dbu} {
-          lset net_groups $g [list $gx $gy [concat $pins [list $name]]]
-          set placed 1
-          break
-        }
-      }
-      if {!$placed} {
-        lappend net_groups [list $x $y [list $name]]
-      }
-      dict set groups $net $net_groups
-    } else {
-      dict set groups $net [list [list $x $y [list $name]]]
-    }
-  }
-  set index 0
-  dict for {net net_groups} $groups {
-    foreach group $net_groups {
-      set pins [lindex $group 2]
-      set sum_x 0.0
-      set sum_y 0.0
-      foreach name $pins {
-        lassign [[odb_inst [[get_pins $name] instance]] getLocation] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-      }
-      set x [expr {$sum_x / [llength $pins] / $::dbu}]
-      set y [expr {$sum_y / [llength $pins] / $::dbu}]
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $pins] -location [list $x $y] \
-        -buffer_name patch_slew_$index -net_name patch_slew_net_$index
-      puts [format "Slew: %s, %d loads behind patch_slew_%d at %.1f %.1f um" $net [llength $pins] $index $x $y]
-      incr index
-    }
-  }
-  set_max_transition 320.0 [current_design]
+    [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::total_negative_slack_cmd min] * 1e12}]]
 }
 
 if {$step ne "route"} {
@@ -159,11 +82,7 @@ if {$step ne "route"} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   global_route -start_incremental
-  if {$step eq "slew"} {
-    repair_slew
-  } else {
-    repair_timing -hold -hold_margin $hold_margin -verbose
-  }
+  repair_timing -hold -hold_margin $hold_margin -verbose
 
   set locked {}
   set added {}
@@ -207,7 +126,7 @@ if {$step ne "route"} {
   set after_figures [slack_figures]
 
   puts $report [format "%-28s %12s %12s" figure before after]
-  foreach name {wns_setup_ps tns_setup_ps worst_hold_ps tns_hold_ps slew_violations} value_before $before_figures value_after $after_figures {
+  foreach name {wns_setup_ps tns_setup_ps worst_hold_ps tns_hold_ps} value_before $before_figures value_after $after_figures {
     puts $report [format "%-28s %12.1f %12.1f" $name $value_before $value_after]
   }
   puts $report [format "%-28s %12d" buffers_added [llength $added]]

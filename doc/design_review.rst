@@ -458,7 +458,8 @@ The findings, their fixes and the tests that cover them are listed below.
        clk_core plan is 340 ps at the clock tree stage (section 11.5).
      - clock tree stage and global-route trials on R27's placement (R29);
        own check clock_skew at SS, TT and FF on sign-off's parasitics (R30)
-     - planned
+     - passed: R30's clk_core reads 273.2 to 312.7 ps at SS on sign-off's
+       parasitics (338.3 ps at the clock tree stage)
    * - DR-33
      - flow/cts.tcl created the skeleton's M6 and M7 rule at double width,
        which the layers' width table does not list, and the patch stage
@@ -471,7 +472,8 @@ The findings, their fixes and the tests that cover them are listed below.
        buffer, since the next listed width, 160 nm, blocks five to seven
        tracks.
      - signoff run drc and routing on R30
-     - planned
+     - passed: drc 3 of 3 items and routing 6 of 6 on R30, with no stage
+       after the clock tree changing the rule
    * - DR-34
      - In R27 at SS clk_div2 read 351.7 to 360.5 ps and the serializer
        crossing 29.8 ps, with clk_core the earlier side. Taking about 20 ps
@@ -486,7 +488,11 @@ The findings, their fixes and the tests that cover them are listed below.
        grid drivers 15 ps closer to their SRAMs (R29).
      - own check clock_skew crossing skews in func and shift at SS, TT and
        FF (R30)
-     - planned
+     - open: the serializer crossing reads at most 34.7 ps, but the grid
+       crossing reads 68.1 ps (func) and 63.0 ps (shift) at SS, within the
+       80 ps limit and over the 60 ps plan, since clk_core read 25.6 ps
+       less on sign-off's parasitics than at the clock tree stage and
+       clk_div4 6.5 ps more
    * - DR-35
      - In R27 the spare flip-flops joined clk_core as regions of their own,
        50 more roots on top of 164, and R27's tree read 325.1 to 370.3 ps at
@@ -501,7 +507,9 @@ The findings, their fixes and the tests that cover them are listed below.
        section 10).
      - clock tree stage log and report 5_1_spares_clock.rpt; signoff run
        structure, rtl and crossings on R29's tree and on R30
-     - planned
+     - passed: 18 spare flip-flops on leaf nets and 82 tied on R30;
+       structure, rtl and crossings pass, and the own check shift_hops
+       counts the tied ones apart
    * - DR-36
      - The bench ran the clk_core to clk_div2 and clk_div4 crossings in
        zero-delay order, in which the divided side samples after the shared

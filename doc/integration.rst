@@ -531,7 +531,9 @@ reached the clock tree.
 11 Refreshing the views
 =========================
 
-The committed views of this revision come from run R27. Once a new final
+The committed views of this revision come from run R30, whose layout is
+not signed off (README, section 2); the figures in sections 2 to 9 are
+still those of run R27. Once a new final
 database is made, the views are rebuilt and committed as follows:
 
 #. ``make views``, which builds every view of section 1.

@@ -358,3 +358,18 @@ has no figure. A dash means the stage was not reached.
      - 98,066 (clock tree stage)
      - \-
      - r29_cts_fifth_structure.rst
+   * - R30
+     - 7c237c0 for every layout stage (a clone, from an empty build
+       folder), b3d5c19 views and sign-off
+     - layout and views under ``make signoff``; sign-off run: SIGNOFF FAIL,
+       28 checks pass, electrical fails on 5 SE pins (pending); every own
+       check passes, clk_core 312.7 ps at SS
+     - +4.8 (sign-off, SS, func)
+     - 0
+     - +9.0 func, +9.0 shift at FF (sign-off)
+     - 0 (27 gcells over 80%)
+     - 1 after the first routing (64 passes), 0 after the ECO's (21);
+       drc 0
+     - 96,222 (sign-off)
+     - 55.5% (13,507.9 µm², sign-off)
+     - r30_release_1_2_build.rst

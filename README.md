@@ -15,76 +15,94 @@ level, `ilheus_ifft`, in ASAP7 at 1.0625 GHz with 22 SRAM macros and five
 clocks, and is taken from SystemVerilog to GDS by the project's own Yosys and
 OpenROAD scripts.
 
-<img src="doc/figures/routed.png" alt="Routed layout of run R27, release 1.1" width="480">
+<img src="doc/figures/routed.png" alt="Routed layout of run R30" width="480">
 
 ## 1 Targets and results
 
 The table gives each target against its latest figure, with the run and
-commit that measured it. Release 1.1 is the layout of run R27, whose
-sign-off runs were made on commit 87c984c (layout and views; every stage's
-content stamp matches the flow files of fd9128c). Timing figures rest on the
+commit that measured it. Run R30 is the layout of the fifth clock tree
+structure, built by `make signoff` from an empty build folder on the flow
+files of 7c237c0, with its sign-off run and own checks made on commit
+b3d5c19 (views). Release 1.1 is the layout of run R27 (commit 87c984c). Timing figures rest on the
 typical-only fakeram views, which the constraints derate by 10%, so every
 figure from the clock tree on is an estimate for the SRAM paths.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| IFFT input rate, workload (bench_ifft_msps) | at least 918 Msps | 987.2 Msps | `make signoff`, R27 | 87c984c |
-| Mixed sizes rate (bench_mixed_msps) | recorded | 982.9 Msps | `make signoff`, R27 | 87c984c |
-| Testbench runs | all pass | 16 of 16 items | `make signoff`, R27 | 87c984c |
-| Mutants, all modules | at least 26 of 30 | 26 of 30 (survivors 2, 3, 4 and 18, section 2) | `make signoff`, R27 | 87c984c |
-| Mutants, control logic | at least 14 of 20 | 18 of 20 | `make signoff`, R27 | 87c984c |
-| Line and branch coverage | at least 90% | 98.7% / 98.1% | `make signoff`, R27 | 87c984c |
-| RTL against the layout (rtl check) | passes | passes on the final layout | `make signoff`, R27 | 87c984c |
-| Cells at synthesis | about 50,000 | 85,580 in the flow, 85,558 in sign-off's synthesis, at IFFT_WIDTH 14 (R24 86,326) | `make synth`, `make signoff`, R27 | 87c984c |
+| IFFT input rate, workload (bench_ifft_msps) | at least 918 Msps | 987.2 Msps | sign-off run, R30 | b3d5c19 |
+| Mixed sizes rate (bench_mixed_msps) | recorded | 982.9 Msps | sign-off run, R30 | b3d5c19 |
+| Testbench runs | all pass | 17 of 17 items (12 runs) | sign-off run, R30 | b3d5c19 |
+| Mutants, all modules | at least 26 of 30 | 29 of 30 (survivor 3, section 2) | sign-off run, R30 (tests of R28) | b3d5c19 |
+| Mutants, control logic | at least 14 of 20 | 19 of 20 (survivor 94) | sign-off run, R30 | b3d5c19 |
+| Line and branch coverage | at least 90% | 98.7% / 98.1% | sign-off run, R30 | b3d5c19 |
+| RTL against the layout (rtl check) | passes | passes on the final layout | sign-off run, R30 | b3d5c19 |
+| Cells at synthesis | about 50,000 | 85,580 in the flow, 85,558 in sign-off's synthesis, at IFFT_WIDTH 14 (R24 86,326) | `make synth`, sign-off run, R30 | b3d5c19 |
 | IFFT_WIDTH | 14 to 16 | 14 (86,546 / 88,717 / 91,212 cells at 14 / 15 / 16 before f7c7532) | `make synth`, R02 | 5ab9ec9 |
-| Spare cells | about 1% of the cells | 850 spares in 50 clusters and 100 tie cells, 0.99% of the logic cells | `make place`, R27 | 9fd51c7 |
-| Outline (die_area_um2) | 71,900 to 71,930 µm² | 71,915.9 µm², 328.428 x 218.970 µm, fixed | `make signoff`, R27 | 87c984c |
-| Starting utilization | 52% | 51.72% (55.6% placed, sign-off) | own check floorplan and `make signoff`, R27 | 87c984c |
-| Aspect ratio | 1.5:1, wide east-west | 1.500 | own check floorplan, R27 | 87c984c |
+| Spare cells | about 1% of the cells | 850 spares in 50 clusters and 100 tie cells, 0.99% of the logic cells; of the 100 spare flip-flops 18 on clk_core leaf nets and 82 with the clock pin tied low | `make signoff` (place and cts stages), R30 | 7c237c0 |
+| Outline (die_area_um2) | 71,900 to 71,930 µm² | 71,915.9 µm², 328.428 x 218.970 µm, fixed | sign-off run, R30 | b3d5c19 |
+| Starting utilization | 52% | 51.72% (55.5% placed, sign-off) | own check floorplan and sign-off run, R30 | b3d5c19 |
+| Aspect ratio | 1.5:1, wide east-west | 1.500 | own check floorplan, R30 | b3d5c19 |
 | Setup at placement, SS, ideal clocks | WNS no worse than -47 ps | +0.6 ps | `make place`, R27 | 9fd51c7 |
-| Scan chains | 16, by clock group | 16, flush of the final netlist passes | own check scan_flush, R27 | 87c984c |
-| Global route | no overflow, timing nearly met | 0 overflow, -0.9 ps at SS after repair, 28 gcells over 80% of their tracks | `make grt`, R27 | 4d27ca2 |
-| Detailed routing | no violation | 0, in the first routing (38 passes), the ECO's routing of every net (22 passes) and the patch's (2 nets, 1 pass) | `make eco patch`, R27 | fd9128c |
-| Layout rules (drc) | no marker outside the rules that stock blocks break | 0 (34 skeleton wire ends on M6 and M7 before the patch's rule step) | `make signoff`, R27 | 87c984c |
-| clk_core insertion, SS | at most 350 ps | 373.7 ps in both modes, misses (signoff/pending); R24 390.7 ps | own check clock_skew on sign-off's parasitics, R27 | 87c984c |
-| clk_div2 / clk_div4 insertion, SS | at most 420 ps | 360.5 / 359.7 ps func, 354.9 / 354.5 ps shift (R24 clk_div4 429.5 ps) | own check clock_skew, R27 | 87c984c |
-| Skew in a domain, SS | at most 80 ps | 56.4 / 8.8 / 36.4 ps on clk_core / clk_div2 / clk_div4 | own check clock_skew, R27 | 87c984c |
-| Crossing skew, SS | at most 80 ps | func 32.4 ps grid, 29.8 ps serializer, shift 37.5 / 29.8 ps; at TT and FF at most 51.0 ps | own check clock_skew, R27 | 87c984c |
-| Setup, sign-off | not negative | +2.3 ps at SS in func (R24 +3.6 ps); every mode and corner passes | `make signoff`, R27 | 87c984c |
-| Hold, sign-off | not negative | +10.1 ps at FF in func and in shift (R24 +6.2 ps) | `make signoff`, R27 | 87c984c |
-| Slew, capacitance | within Liberty's limits | pass at SS, TT and FF in both modes (13 of 13 items) | `make signoff`, R27 | 87c984c |
-| Static IR drop | at most 3% a rail | 2.61% (18.3 mV), ir check passes | `make signoff`, R27 | 87c984c |
-| SLVT share of cells | at most 32% | 10.18% of the final layout's standard cells (R24 9.85%) | own check slvt_share, R27 | 87c984c |
-| Uplink stages | exactly two | 257 of 257 bits, 514 flops | own check uplink_stages, R27 | 87c984c |
-| Power, workload | recorded | 183.1 mW (estimate, typical macro views) | `make signoff`, R27 | 87c984c |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass | `make signoff THREADS=8 SIGNOFF_ARGS=--record`, R27 | 87c984c |
-| Release run | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass | `signoff run --release`, R27 | 87c984c |
-| Own checks | all pass | every own check passes but the clock check at SS in both modes (clk_core insertion, OPEN in signoff/pending) | `make signoff`, R27 | 87c984c |
+| Scan chains | 16, by clock group | 16, flush of the final netlist passes | own check scan_flush, R30 | b3d5c19 |
+| Global route | no overflow, timing nearly met | 0 overflow, -3.0 ps at SS after repair, 27 gcells over 80% of their tracks | `make signoff` (grt stage), R30 | 7c237c0 |
+| Detailed routing | no violation | 0 after the ECO's routing of every net (21 passes); the first routing left 1 after 64 passes | `make signoff` (route and eco stages), R30 | 7c237c0 |
+| Layout rules (drc) | no marker outside the rules that stock blocks break | 0, with the skeleton's rule created at the layers' width by the clock tree stage | sign-off run, R30 | b3d5c19 |
+| clk_core insertion, SS | at most 350 ps | 312.7 ps in both modes (R27 373.7 ps, R24 390.7 ps) | own check clock_skew on sign-off's parasitics, R30 | b3d5c19 |
+| clk_div2 / clk_div4 insertion, SS | at most 420 ps | 316.2 / 356.5 ps func, 310.8 / 351.3 ps shift | own check clock_skew, R30 | b3d5c19 |
+| Skew in a domain, SS | at most 80 ps | 39.4 / 8.8 / 36.9 ps on clk_core / clk_div2 / clk_div4 | own check clock_skew, R30 | b3d5c19 |
+| Crossing skew, SS | at most 80 ps (plan 60 ps) | func 68.1 ps grid, 34.7 ps serializer, shift 63.0 / 29.2 ps; at TT and FF at most 43.1 ps; the grid crossing is over the plan (section 2) | own check clock_skew, R30 | b3d5c19 |
+| Setup, sign-off | not negative | +4.8 ps at SS in func (R27 +2.3 ps); every mode and corner passes | sign-off run, R30 | b3d5c19 |
+| Hold, sign-off | not negative | +9.0 ps at FF in func and in shift (R27 +10.1 ps) | sign-off run, R30 | b3d5c19 |
+| Slew, capacitance | within Liberty's limits | fails: 5 clock gate SE pins 0.01 to 3.0 ps over 320 ps at SS and FF (signoff/pending); R27 passed | sign-off run, R30 | b3d5c19 |
+| Static IR drop | at most 3% a rail | 2.61% (18.3 mV), ir check passes | sign-off run, R30 | b3d5c19 |
+| SLVT share of cells | at most 32% | 10.20% of the final layout's standard cells | own check slvt_share, R30 | b3d5c19 |
+| Uplink stages | exactly two | 257 of 257 bits, 514 flops | own check uplink_stages, R30 | b3d5c19 |
+| Power, workload | recorded | 182.3 mW (estimate, typical macro views) | sign-off run, R30 | b3d5c19 |
+| Whole sign-off run | SIGNOFF PASS | R30: SIGNOFF FAIL, 28 checks pass, electrical fails; R27 (release 1.1): SIGNOFF PASS, 29 pass | sign-off run with `--record`, R30; `make signoff`, R27 | b3d5c19; 87c984c |
+| Release run | SIGNOFF PASS | not run on R30; R27 (release 1.1): SIGNOFF PASS, 30 checks pass | `signoff run --release`, R27 | 87c984c |
+| Own checks | all pass | every own check passes (the sign-off run row aside) | `make own-checks`, R30 | b3d5c19 |
 
 ## 2 Status
 
-Release 1.1 (run R27) passes sign-off: the whole run under `make signoff`
-gives SIGNOFF PASS with 29 checks passed, and `signoff run --release` gives SIGNOFF PASS with 30.
-Against release 1.0 it closes the rtl check (the registers that held
-nothing of their own are gone from the RTL, R25, and each gated SRAM clock
-pin hangs below a clock gate of its own), brings clk_div4's insertion within
-its limit with the fourth clock tree structure (R26), adds 950 spare and
-tie cells, and repairs the last hold path and the clock skeleton's wire
-width in a patch stage after the ECO.
+Release 1.1 (run R27, commit 87c984c) is the signed-off layout: its whole
+run under `make signoff` gave SIGNOFF PASS with 29 checks passed, and
+`signoff run --release` SIGNOFF PASS with 30. It can be built again from
+that commit.
+
+Run R30 is the candidate for release 1.2, the fifth clock tree structure
+(runs/r29_cts_fifth_structure.rst, runs/r30_release_1_2_build.rst). It
+closes clk_core's insertion: 312.7 ps at SS on sign-off's parasitics
+against 350 ps, where R27 read 373.7 ps. It creates the clock skeleton's
+rule at the layers' own width at the clock tree stage, so the patch stage
+changes no rule, and it joins the spare flip-flops to leaf nets after the
+tree, or ties their clock pin. The tests of R28 catch mutants 2, 4, 18 and
+98, and the mutants check reads 29 of 30 and 19 of 20. R30's sign-off run
+gave SIGNOFF FAIL on one check, electrical, and every own check passes.
+R30 is not signed off, and no release run was made on it.
 
 Open:
 
-- clk_core insertion at SS, 373.7 ps on sign-off's parasitics against the
-  specification's 350 ps (R24: 390.7 ps), stands in signoff/pending after
-  four tree structures, so `make signoff`'s own clock check at SS reads
-  OPEN in both modes; every other own check passes.
-- The clock tree stage still creates the skeleton's rule at double width,
-  which the kit's rules forbid on M6 and M7; the patch stage narrows it
-  (DR-31). A rebuild from the clock tree stage should take that into the
-  stage itself.
-- Mutant 18 survives sign-off's mutants check (26 of 30 still meets its
-  bar); no bench run shows it at the ports (runs/r27_release_1_1_build.rst,
-  section 7).
+- Slew on five clock gate SE pins of one repair buffer's net, 0.01 to 3.0
+  ps over the kit's 320 ps at SS and FF, fails sign-off's electrical check
+  on R30 (signoff/pending). A patch step that buffers those loads cleared
+  them on the flow's extraction, but its routing stopped with DRT-1231 on
+  an untouched scan flop's pin, and it was reverted (R30 record, section
+  6).
+- The grid crossing skew reads 68.1 ps (func) and 63.0 ps (shift) at SS on
+  R30, within the 80 ps limit and over the 60 ps of the plan (DR-34).
+  clk_core read 25.6 ps less on sign-off's parasitics than at the clock
+  tree stage, clk_div4 6.5 ps more, and the cause was not looked into.
+- Mutants 3 and 94 survive. Mutant 3 is a grid bit that is never read at
+  IFFT_WIDTH 14. Mutant 94 is argued equivalent, and its proof gave no
+  verdict in 20 minutes (runs/r28_mutant_tests.rst). Gate-level runs keep
+  the zero-delay clock order (DR-36).
+- 82 of the 100 spare flip-flops have their clock pin tied low, since
+  ungated leaf nets lie only under clk_core's free regions (integration
+  notes, section 10).
+- No uninterrupted `make signoff` has run from a clean clone of a commit
+  that holds R30's views and bench: R30's layout was built by `make
+  signoff` in a clone of 7c237c0, whose sign-off run was stopped as it
+  started, and its sign-off run and own checks were made from b3d5c19.
 - The cell count, 85,580 at synthesis against the specification's estimate
   of about 50,000, is broken down by unit in the specification's units
   table.
@@ -117,7 +135,7 @@ on a broken model, the flow through placement with scan stitching, the flow
 checks, the floorplan check and its failure on a broken database, the scan
 flush through all 16 chains and its failure on a swapped chain order, and
 `signoff run --early` on the placed database. From a clean clone of commit
-fd9128c with an empty HOME, `.ci/run` passed in 37 min 25 s at 8 threads
+839f972 with an empty HOME, `.ci/run` passed in 36 min 46 s at 8 threads
 while a flow run shared the machine (a766f0a: 30 min 29 s alone).
 
 The flow stages are make targets, and each writes a database under
@@ -125,9 +143,8 @@ build/ilheus_ifft/. They are `synth`, `floorplan`, `pdn`, `place`, `cts`
 (port buffers, clock trees, setup repair at SS), `hold` (hold repair at FF,
 func then shift), `grt` (global route and setup repair), `route` (detailed
 route), `eco` (repairs on the flow's own extraction, routing of every net
-again, threshold-voltage swaps), `patch` (the clock skeleton's M6 and M7
-wires at the layers' own width, hold at FF once more after the swaps, and
-routing of the touched nets only), `final` (fill) and `gds` (KLayout
+again, threshold-voltage swaps), `patch` (hold at FF once more after the
+swaps, and routing of the touched nets only), `final` (fill) and `gds` (KLayout
 stream).
 A stage reruns when the content of its inputs changes. `THREADS` (default 8)
 and `DRT_END_ITER` (unset, so the router runs to its own limit of 64 passes)
@@ -171,7 +188,7 @@ The folders hold the following.
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file, with the generated twiddle ROMs |
-| tb/ | the top-level testbench, the project's models of three macros, the scan flush and four-state benches |
+| tb/ | the top-level testbench, the divider multiplexer cell in silicon clock order, the project's models of three macros, the scan flush and four-state benches |
 | model/ | the bit-accurate Python model, its self-check and the case generator |
 | tests/cases/ | generated testbench inputs and expected outputs, and the bad SDC files of the SDC rule's self-test |
 | constraints/ | func.sdc and shift.sdc |

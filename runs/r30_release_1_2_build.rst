@@ -149,6 +149,14 @@ pin of a net that the step had not touched. The step was reverted
 (1e050d2) and the layout left as built, so the patch stage's log of R30 is
 that of the stopped attempt. The slew stands in signoff/pending.
 
+In a scratch session on the stopped attempt's input (6_8_patch_hold_shift.odb
+of 4061675), the wire of the reported pin's net (net2328, 14 pins) was
+destroyed as well and the six unrouted nets routed again: the router ended
+with no violation after five passes (108, 6, 2, 1, 0), and the flow's
+extraction of the result read no pin over 288 ps at SS in func. That
+session is no part of the flow, and its layout was not finished or given
+to sign-off.
+
 7 Own checks
 ============
 

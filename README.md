@@ -87,7 +87,8 @@ Open:
   on R30 (signoff/pending). A patch step that buffers those loads cleared
   them on the flow's extraction, but its routing stopped with DRT-1231 on
   an untouched scan flop's pin, and it was reverted (R30 record, section
-  6).
+  6). With that pin's net unrouted as well, a scratch routing ended clean
+  and left no pin over 288 ps on the flow's extraction.
 - The grid crossing skew reads 68.1 ps (func) and 63.0 ps (shift) at SS on
   R30, within the 80 ps limit and over the 60 ps of the plan (DR-34).
   clk_core read 25.6 ps less on sign-off's parasitics than at the clock
@@ -135,8 +136,8 @@ on a broken model, the flow through placement with scan stitching, the flow
 checks, the floorplan check and its failure on a broken database, the scan
 flush through all 16 chains and its failure on a swapped chain order, and
 `signoff run --early` on the placed database. From a clean clone of commit
-839f972 with an empty HOME, `.ci/run` passed in 36 min 46 s at 8 threads
-while a flow run shared the machine (a766f0a: 30 min 29 s alone).
+230f27e with an empty HOME, `.ci/run` passed in 27 min 46 s at 8 threads
+(839f972: 36 min 46 s while a flow run shared the machine).
 
 The flow stages are make targets, and each writes a database under
 build/ilheus_ifft/. They are `synth`, `floorplan`, `pdn`, `place`, `cts`

@@ -5,22 +5,25 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/corners.tcl
 
-# After the threshold-voltage swaps (flow/eco_vt.tcl) hold at FF is repaired
-# once more, in func and in shift, and only the nets that the repair touches
-# are routed again; every other wire stays. On R27 one grid write path
+# After the threshold-voltage swaps (flow/eco_vt.tcl) slew at SS and hold at
+# FF are repaired once more, and only the nets that the repairs touch are
+# routed again; every other wire stays. On R27 one grid write path
 # (u_grid.sram_wdata_q[32] to u_grid.u_sram_g1 wd_in[32]) read -1.5 ps at FF
 # in func after the swaps, whose cells were already of the slowest flavour,
-# so no swap could slow it.
+# so no swap could slow it. On R30 sign-off's electrical check found five
+# clock gate SE pins on one repair buffer's net 0.01 to 3.0 ps over the
+# kit's 320 ps slew limit, which the flow's own extraction read alike.
 #
-# Steps (PATCH_STEP): hold_func and hold_shift, each on the SPEF that
+# Steps (PATCH_STEP): slew, hold_func and hold_shift, each on the SPEF that
 # flow/eco.tcl's extract step wrote of its input (PATCH_SPEF), then route.
 # Extraction and timing of the result are flow/eco.tcl's extract and time
 # steps (mk/eco.mk).
 set step $::env(PATCH_STEP)
 set steps {
-  hold_func  {6_vt.odb                 6_6_patch_hold_func.odb  func}
-  hold_shift {6_6_patch_hold_func.odb  6_7_patch_hold_shift.odb shift}
-  route      {6_7_patch_hold_shift.odb 6_patch.odb              func}
+  slew       {6_vt.odb                 6_6_patch_slew.odb       func}
+  hold_func  {6_6_patch_slew.odb       6_7_patch_hold_func.odb  func}
+  hold_shift {6_7_patch_hold_func.odb  6_8_patch_hold_shift.odb shift}
+  route      {6_8_patch_hold_shift.odb 6_patch.odb              func}
 }
 if {![dict exists $steps $step]} {
   puts "Error: PATCH_STEP '$step' is none of [dict keys $steps]"
@@ -30,10 +33,11 @@ lassign [dict get $steps $step] input output mode
 
 # The margin at FF. Only the touched nets get new wires, so the other
 # paths keep their slack; the first ECO, which routes every net again,
-# needs 15 ps (flow/eco.tcl).
+# needs 15 ps (flow/eco.tcl). Slew is repaired to 10% under the limit.
 set hold_margin 5.0
+set slew_margin 10
 
-if {$step eq "route"} {
+if {$step in {slew route}} {
   read_libraries
 } else {
   read_fast_libraries
@@ -43,23 +47,96 @@ set_parasitics
 set_routing_layers -signal [join $signal_layers -] -clock M6-M7
 
 set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
 if {![grt::have_routes]} {
   puts "Error: $input holds no global route guides"
   exit 1
 }
 
 set report [open $report_dir/6_patch_$step.rpt w]
-puts $report "# 6_patch $step, $mode mode, [expr {$step eq "route" ? "routing" : "FF, extracted parasitics"}]"
+puts $report "# 6_patch $step, $mode mode, [dict get {slew "SS, extracted parasitics" hold_func "FF, extracted parasitics" hold_shift "FF, extracted parasitics" route routing} $step]"
 puts $report ""
 
 # ------------------------------------------------------------------------------
-# Hold steps
+# Repair steps
 # ------------------------------------------------------------------------------
 
 proc slack_figures {} {
   return [list \
     [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
-    [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::total_negative_slack_cmd min] * 1e12}]]
+    [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::total_negative_slack_cmd min] * 1e12}] \
+    [sta::max_slew_violation_count]]
+}
+
+# The database instance of a timer instance, whose name the database
+# keeps with escaped brackets
+proc odb_inst {instance} {
+  set name [get_full_name $instance]
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$inst eq "NULL"} {
+    puts "Error: no database instance $name"
+    exit 1
+  }
+  return $inst
+}
+
+# repair_design judges a routed net by its wire-load estimate, and on R30 it
+# buffered four other nets and left the SE pins as they were. Here the
+# extracted wire is judged: the loads that read over the limit less the
+# margin are grouped by place, within 40 um, and each group gets a BUFx4 at
+# its centroid.
+proc repair_slew {} {
+  set_max_transition [expr {320.0 * (1.0 - $::slew_margin / 100.0)}] [current_design]
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set groups [dict create]
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins $name]
+    if {[get_property $pin direction] ne "input"} continue
+    set net [get_full_name [get_nets -of_objects $pin]]
+    lassign [[odb_inst [$pin instance]] getLocation] x y
+    set placed 0
+    if {[dict exists $groups $net]} {
+      set net_groups [dict get $groups $net]
+      for {set g 0} {$g < [llength $net_groups]} {incr g} {
+        lassign [lindex $net_groups $g] gx gy pins
+        if {abs($gx - $x) + abs($gy - $y) <= 40 * $::dbu} {
+          lset net_groups $g [list $gx $gy [concat $pins [list $name]]]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend net_groups [list $x $y [list $name]]
+      }
+      dict set groups $net $net_groups
+    } else {
+      dict set groups $net [list [list $x $y [list $name]]]
+    }
+  }
+  set index 0
+  dict for {net net_groups} $groups {
+    foreach group $net_groups {
+      set pins [lindex $group 2]
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach name $pins {
+        lassign [[odb_inst [[get_pins $name] instance]] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set x [expr {$sum_x / [llength $pins] / $::dbu}]
+      set y [expr {$sum_y / [llength $pins] / $::dbu}]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $pins] -location [list $x $y] \
+        -buffer_name patch_slew_$index -net_name patch_slew_net_$index
+      puts [format "Slew: %s, %d loads behind patch_slew_%d at %.1f %.1f um" $net [llength $pins] $index $x $y]
+      incr index
+    }
+  }
+  set_max_transition 320.0 [current_design]
 }
 
 if {$step ne "route"} {
@@ -82,7 +159,11 @@ if {$step ne "route"} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   global_route -start_incremental
-  repair_timing -hold -hold_margin $hold_margin -verbose
+  if {$step eq "slew"} {
+    repair_slew
+  } else {
+    repair_timing -hold -hold_margin $hold_margin -verbose
+  }
 
   set locked {}
   set added {}
@@ -126,7 +207,7 @@ if {$step ne "route"} {
   set after_figures [slack_figures]
 
   puts $report [format "%-28s %12s %12s" figure before after]
-  foreach name {wns_setup_ps tns_setup_ps worst_hold_ps tns_hold_ps} value_before $before_figures value_after $after_figures {
+  foreach name {wns_setup_ps tns_setup_ps worst_hold_ps tns_hold_ps slew_violations} value_before $before_figures value_after $after_figures {
     puts $report [format "%-28s %12.1f %12.1f" $name $value_before $value_after]
   }
   puts $report [format "%-28s %12d" buffers_added [llength $added]]
@@ -145,6 +226,44 @@ if {$step ne "route"} {
 
 # Every net with two pins or more and no wire is routed; the others keep
 # theirs. With none, the input is written unchanged.
+#
+# The router can stop with DRT-1231 (a pin without an access point) on a pin
+# of a net that no step touched, whose old wire then blocks the pin's access
+# once the new wires stand (R30: u_fft.u_twiddle_w1024.count_q[5]/SE beside
+# the slew step's buffers). Such a session exits with code 3, mk/eco.mk takes
+# the pin from the log, and the next session (PATCH_UNROUTE_PINS, a file of
+# those pins, one a line) takes the wire off each one's net as well, so that
+# the router reaches the pin afresh. mk/eco.mk bounds the attempts.
+set unroute_pins {}
+if {[info exists ::env(PATCH_UNROUTE_PINS)] && [file exists $::env(PATCH_UNROUTE_PINS)]} {
+  set handle [open $::env(PATCH_UNROUTE_PINS)]
+  foreach line [split [read $handle] \n] {
+    if {[string trim $line] ne ""} {
+      lappend unroute_pins [string trim $line]
+    }
+  }
+  close $handle
+}
+foreach pin $unroute_pins {
+  set slash [string last / $pin]
+  set inst  [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    puts "Error: no instance for the pin $pin"
+    exit 1
+  }
+  set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    puts "Error: no net on the pin $pin"
+    exit 1
+  }
+  set net [$iterm getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "Patch route: wire of [$net getName] taken off for the pin $pin (DRT-1231 earlier)"
+  puts $report [format "%-28s %s %s" unrouted_for_access $pin [$net getName]]
+}
+
 set unrouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK}} continue
@@ -155,7 +274,15 @@ foreach net [$block getNets] {
 }
 set violations 0
 if {$unrouted > 0} {
-  detailed_route -output_drc $report_dir/6_patch_drc.rpt -verbose 1
+  if {[catch {detailed_route -output_drc $report_dir/6_patch_drc.rpt -verbose 1} message]} {
+    close $report
+    if {[string match *DRT-1231* $message]} {
+      puts "Patch route: stopped with DRT-1231"
+      exit 3
+    }
+    puts "Error: detailed_route: $message"
+    exit 1
+  }
   set violations [detailed_route_num_drvs]
 }
 check_antennas -report_file $report_dir/6_patch_antennas.rpt

@@ -92,20 +92,29 @@ $(BUILD)/6_vt.odb: $(BUILD)/6_vt.stamp | $(REPORTS) $(LOGS)
 # Patch: hold at FF once more, and routing of the touched nets only
 # ------------------------------------------------------------------------------
 
-# After the swaps, hold at FF in func and in shift is repaired again with a
-# margin of 5 ps, each step on flow/eco.tcl's extraction of its input, and only the
-# nets on the cells that the steps add are routed again (see flow/patch.tcl).
-# Its extraction, 6_patch.spef, is the one that the views use; the result is
-# timed at SS and FF in both modes into reports/patch.
+# After the swaps, slew at SS is repaired to 10% under the limit, and hold
+# at FF in func and in shift again with a margin of 5 ps, each step on
+# flow/eco.tcl's extraction of its input, and only the nets on the cells that
+# the steps add are routed again (see flow/patch.tcl). Its extraction,
+# 6_patch.spef, is the one that the views use; the result is timed at SS and
+# FF in both modes into reports/patch.
+#
+# A routing session that stops with DRT-1231 is run again with the reported
+# pin's net unrouted too, at most this many sessions in all.
+PATCH_ROUTE_ATTEMPTS := 4
+
 PATCH_FILES := flow/patch.tcl flow/eco.tcl flow/corners.tcl $(COMMON_FILES) constraints/func.sdc constraints/shift.sdc
 
-$(BUILD)/6_6_patch_hold_func.stamp: $(BUILD)/6_vt.odb FORCE
+$(BUILD)/6_6_patch_slew.stamp: $(BUILD)/6_vt.odb FORCE
 	$(call stamp,$< $(PATCH_FILES),THREADS=$(THREADS))
 
-$(BUILD)/6_7_patch_hold_shift.stamp: $(BUILD)/6_6_patch_hold_func.odb FORCE
+$(BUILD)/6_7_patch_hold_func.stamp: $(BUILD)/6_6_patch_slew.odb FORCE
 	$(call stamp,$< $(PATCH_FILES),THREADS=$(THREADS))
 
-$(BUILD)/6_patch.stamp: $(BUILD)/6_7_patch_hold_shift.odb FORCE
+$(BUILD)/6_8_patch_hold_shift.stamp: $(BUILD)/6_7_patch_hold_func.odb FORCE
+	$(call stamp,$< $(PATCH_FILES),THREADS=$(THREADS))
+
+$(BUILD)/6_patch.stamp: $(BUILD)/6_8_patch_hold_shift.odb FORCE
 	$(call stamp,$< $(PATCH_FILES),THREADS=$(THREADS))
 
 define patch_step
@@ -115,16 +124,30 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).stamp | $(REPORTS) $(LOGS)
 	  > $(LOGS)/$(1)_extract.log 2>&1 || { tail -20 $(LOGS)/$(1)_extract.log; exit 1; }
 	@PATCH_STEP=$(2) PATCH_SPEF=6_patch_$(2).spef /usr/bin/time -f "%e s" -o $(LOGS)/$(1).time \
 	  $(OPENROAD_RUN) flow/patch.tcl > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
-	@grep -h -e '_ps' -e 'buffers_added' $(REPORTS)/6_patch_$(2).rpt
+	@grep -h -e '_ps' -e 'slew_violations' -e 'buffers_added' $(REPORTS)/6_patch_$(2).rpt
 endef
 
-$(eval $(call patch_step,6_6_patch_hold_func,hold_func,6_vt.odb))
-$(eval $(call patch_step,6_7_patch_hold_shift,hold_shift,6_6_patch_hold_func.odb))
+$(eval $(call patch_step,6_6_patch_slew,slew,6_vt.odb))
+$(eval $(call patch_step,6_7_patch_hold_func,hold_func,6_6_patch_slew.odb))
+$(eval $(call patch_step,6_8_patch_hold_shift,hold_shift,6_7_patch_hold_func.odb))
 
 $(BUILD)/6_patch.odb: $(BUILD)/6_patch.stamp | $(REPORTS) $(LOGS)
 	@echo "patch      route"
-	@PATCH_STEP=route /usr/bin/time -f "%e s" -o $(LOGS)/6_patch.time \
-	  $(OPENROAD_RUN) flow/patch.tcl > $(LOGS)/6_patch.log 2>&1 || { tail -20 $(LOGS)/6_patch.log; exit 1; }
+	@rm -f $(BUILD)/6_patch_unroute.txt $(LOGS)/6_patch_attempt_*.log
+	@attempt=1; while :; do \
+	  status=0; PATCH_STEP=route PATCH_UNROUTE_PINS=$(BUILD)/6_patch_unroute.txt \
+	    /usr/bin/time -f "%e s" -o $(LOGS)/6_patch.time \
+	    $(OPENROAD_RUN) flow/patch.tcl > $(LOGS)/6_patch.log 2>&1 || status=$$?; \
+	  [ $$status -eq 0 ] && break; \
+	  if [ $$status -ne 3 ] || [ $$attempt -ge $(PATCH_ROUTE_ATTEMPTS) ]; then \
+	    tail -20 $(LOGS)/6_patch.log; echo "patch      route failed (attempt $$attempt, exit $$status)"; exit 1; fi; \
+	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(LOGS)/6_patch.log | head -1); \
+	  if [ -z "$$pin" ]; then tail -20 $(LOGS)/6_patch.log; echo "patch      route: DRT-1231 without a pin in the log"; exit 1; fi; \
+	  echo "patch      route attempt $$attempt: DRT-1231 on $$pin, its net's wire goes too"; \
+	  cp $(LOGS)/6_patch.log $(LOGS)/6_patch_attempt_$$attempt.log; \
+	  printf '%s\n' "$$pin" >> $(BUILD)/6_patch_unroute.txt; \
+	  attempt=$$((attempt + 1)); \
+	done
 	@grep -h -e 'nets_routed' -e 'drc_violations' $(REPORTS)/6_patch_route.rpt
 	@ECO_STEP=extract ECO_INPUT=6_patch.odb ECO_SPEF=6_patch.spef \
 	  $(OPENROAD_RUN) flow/eco.tcl > $(LOGS)/6_patch_extract.log 2>&1 || { tail -20 $(LOGS)/6_patch_extract.log; exit 1; }

@@ -13,17 +13,23 @@ source $::env(FLOW_DIR)/corners.tcl
 # so no swap could slow it. On R30 sign-off's electrical check found five
 # clock gate SE pins on one repair buffer's net 0.01 to 3.0 ps over the
 # kit's 320 ps slew limit, which the flow's own extraction read alike.
+# Also on R30, the grid SRAMs' clk_core pins read 277 to 299 ps at SS on
+# sign-off's parasitics and the clk_div4 registers that drive their inputs
+# 338 ps on average, a crossing skew of 68.1 ps against the 60 ps of the
+# specification's budget (DR-34): the crossing step delays each grid SRAM's
+# clock pin towards the drivers' arrival.
 #
-# Steps (PATCH_STEP): slew, hold_func and hold_shift, each on the SPEF that
+# Steps (PATCH_STEP): crossing, slew, hold_func and hold_shift, each on the SPEF that
 # flow/eco.tcl's extract step wrote of its input (PATCH_SPEF), then route.
 # Extraction and timing of the result are flow/eco.tcl's extract and time
 # steps (mk/eco.mk).
 set step $::env(PATCH_STEP)
 set steps {
-  slew       {6_vt.odb                 6_6_patch_slew.odb       func}
-  hold_func  {6_6_patch_slew.odb       6_7_patch_hold_func.odb  func}
-  hold_shift {6_7_patch_hold_func.odb  6_8_patch_hold_shift.odb shift}
-  route      {6_8_patch_hold_shift.odb 6_patch.odb              func}
+  crossing   {6_vt.odb                 6_6_patch_crossing.odb   func}
+  slew       {6_6_patch_crossing.odb   6_7_patch_slew.odb       func}
+  hold_func  {6_7_patch_slew.odb       6_8_patch_hold_func.odb  func}
+  hold_shift {6_8_patch_hold_func.odb  6_9_patch_hold_shift.odb shift}
+  route      {6_9_patch_hold_shift.odb 6_patch.odb              func}
 }
 if {![dict exists $steps $step]} {
   puts "Error: PATCH_STEP '$step' is none of [dict keys $steps]"
@@ -37,7 +43,16 @@ lassign [dict get $steps $step] input output mode
 set hold_margin 5.0
 set slew_margin 10
 
-if {$step in {slew route}} {
+# The grid SRAMs' clock pins are delayed towards this much under the mean
+# arrival of their clk_div4 drivers at SS, and never past clk_core's latest
+# register clock pin, by BUFx4 cells ahead of each one's macro buffer (the
+# tree's delay cells, about 21 ps each at SS on R30).
+set crossing_lead_ps 25.0
+set crossing_buffer  BUFx4_ASAP7_75t_SL
+set crossing_step_ps 21.0
+set crossing_buffers_max 3
+
+if {$step in {crossing slew route}} {
   read_libraries
 } else {
   read_fast_libraries
@@ -54,7 +69,7 @@ if {![grt::have_routes]} {
 }
 
 set report [open $report_dir/6_patch_$step.rpt w]
-puts $report "# 6_patch $step, $mode mode, [dict get {slew "SS, extracted parasitics" hold_func "FF, extracted parasitics" hold_shift "FF, extracted parasitics" route routing} $step]"
+puts $report "# 6_patch $step, $mode mode, [dict get {crossing "SS, extracted parasitics" slew "SS, extracted parasitics" hold_func "FF, extracted parasitics" hold_shift "FF, extracted parasitics" route routing} $step]"
 puts $report ""
 
 # ------------------------------------------------------------------------------
@@ -139,6 +154,106 @@ proc repair_slew {} {
   set_max_transition 320.0 [current_design]
 }
 
+
+# Clock pins of registers and macros on a clock
+proc clock_pins_on {pins clock} {
+  set found {}
+  foreach pin $pins {
+    if {![get_property $pin is_register_clock]} continue
+    if {$clock in [lmap c [get_property $pin clocks] {get_name $c}]} {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+
+proc mean_of {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# The grid crossing as scripts/clock_skew.tcl reads it: the grid SRAMs'
+# clk_core pins and the clk_div4 register clock pins in the fan-in of their
+# inputs. Returns the SRAM clock pins and the drivers' arrivals.
+proc grid_crossing {} {
+  set srams [get_cells u_grid.u_sram_g*.g_macro.u_macro]
+  if {[llength $srams] == 0} {
+    puts "Error: no grid SRAMs (u_grid.u_sram_g*.g_macro.u_macro)"
+    exit 1
+  }
+  set clock_pins [clock_pins_on [get_pins -of_objects $srams] clk_core]
+  set inputs [get_pins -of_objects $srams -filter "direction == input"]
+  set drivers [clock_pins_on [get_fanin -to $inputs -startpoints_only -flat] clk_div4]
+  if {[llength $clock_pins] != [llength $srams] || [llength $drivers] == 0} {
+    puts "Error: grid crossing: [llength $clock_pins] clk_core pins on [llength $srams] SRAMs, [llength $drivers] clk_div4 drivers"
+    exit 1
+  }
+  set driver_arrivals [lmap pin $drivers {expr {[get_property $pin arrival_max_rise]}}]
+  return [list $clock_pins $driver_arrivals]
+}
+
+proc crossing_figures {} {
+  lassign [grid_crossing] clock_pins driver_arrivals
+  set sram_arrivals [lmap pin $clock_pins {expr {[get_property $pin arrival_max_rise]}}]
+  set all [concat $sram_arrivals $driver_arrivals]
+  return [list [tcl::mathfunc::min {*}$sram_arrivals] [tcl::mathfunc::max {*}$sram_arrivals] \
+    [tcl::mathfunc::min {*}$driver_arrivals] [mean_of $driver_arrivals] [tcl::mathfunc::max {*}$driver_arrivals] \
+    [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+}
+
+# Each grid SRAM's clock pin is driven by a macro buffer of its own
+# (clkbuf_macro_*, a BUFx24 behind the tree's BUFx4 delay cells). A BUFx2
+# on the SRAM pin itself, about 25 fF with its wire, gave 100 ps at SS, so
+# the delay goes ahead of the macro buffer: BUFx4 cells, as in the tree's
+# delay chains, one at a time and timed again after each, while the pin's
+# arrival plus the last step stays within the target. The legalizer takes
+# each to a row beside the macro buffer.
+proc repair_crossing {} {
+  lassign [grid_crossing] clock_pins driver_arrivals
+  set core_latest 0.0
+  foreach pin [clock_pins_on [all_registers -clock_pins] clk_core] {
+    set value [get_property $pin arrival_max_rise]
+    if {$value ne "" && abs($value) < 1e6 && $value > $core_latest} {
+      set core_latest $value
+    }
+  }
+  set target [expr {min([mean_of $driver_arrivals] - $::crossing_lead_ps, $core_latest)}]
+  puts [format "Crossing: drivers' mean %.1f ps, clk_core latest %.1f ps, target %.1f ps" \
+    [mean_of $driver_arrivals] $core_latest $target]
+  set index 0
+  foreach pin $clock_pins {
+    set name [get_full_name $pin]
+    set before [get_property $pin arrival_max_rise]
+    set drivers [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+      puts "Error: the clock net of $name has [llength $drivers] drivers"
+      exit 1
+    }
+    set driver_inst [[lindex $drivers 0] instance]
+    if {![string match BUF* [get_property $driver_inst ref_name]]} {
+      puts "Error: $name is driven by [get_full_name $driver_inst] ([get_property $driver_inst ref_name]), not a buffer"
+      exit 1
+    }
+    set load [get_pins -of_objects $driver_inst -filter "direction == input"]
+    lassign [[odb_inst $driver_inst] getLocation] x y
+    set x [expr {$x / double($::dbu)}]
+    set y [expr {$y / double($::dbu)}]
+    set added 0
+    set arrival $before
+    set step_ps $::crossing_step_ps
+    while {$arrival + $step_ps <= $target && $added < $::crossing_buffers_max} {
+      insert_buffer -buffer_cell $::crossing_buffer -load_pins $load -location [list $x $y] \
+        -buffer_name patch_crossing_$index -net_name patch_crossing_net_$index
+      incr index
+      incr added
+      set now [get_property [get_pins $name] arrival_max_rise]
+      set step_ps [expr {$now - $arrival}]
+      set arrival $now
+    }
+    puts [format "Crossing: %s behind %s %.1f -> %.1f ps, %d buffers" $name [get_full_name $driver_inst] $before $arrival $added]
+    puts $::report [format "crossing_pin %s %.1f %.1f %d" $name $before $arrival $added]
+  }
+}
+
 if {$step ne "route"} {
   set ::clock_tree_built 1
   set ::env(SDC_FILE) [dict get {func constraints/func.sdc shift constraints/shift.sdc} $mode]
@@ -154,12 +269,17 @@ if {$step ne "route"} {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
   set before_figures [slack_figures]
+  if {$step eq "crossing"} {
+    set crossing_before [crossing_figures]
+  }
 
   foreach {layer adjustment} {M2 0.25 M3 0.00 M4 0.00 M5 0.00 M6 0.00 M7 0.00} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   global_route -start_incremental
-  if {$step eq "slew"} {
+  if {$step eq "crossing"} {
+    repair_crossing
+  } elseif {$step eq "slew"} {
     repair_slew
   } else {
     repair_timing -hold -hold_margin $hold_margin -verbose
@@ -193,7 +313,7 @@ if {$step ne "route"} {
   foreach inst $added {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
         dict set nets [$net getName] $net
       }
     }
@@ -209,6 +329,13 @@ if {$step ne "route"} {
   puts $report [format "%-28s %12s %12s" figure before after]
   foreach name {wns_setup_ps tns_setup_ps worst_hold_ps tns_hold_ps slew_violations} value_before $before_figures value_after $after_figures {
     puts $report [format "%-28s %12.1f %12.1f" $name $value_before $value_after]
+  }
+  if {$step eq "crossing"} {
+    set crossing_after [crossing_figures]
+    foreach name {sram_earliest_ps sram_latest_ps driver_earliest_ps driver_mean_ps driver_latest_ps crossing_skew_ps} \
+      value_before $crossing_before value_after $crossing_after {
+      puts $report [format "%-28s %12.1f %12.1f" $name $value_before $value_after]
+    }
   }
   puts $report [format "%-28s %12d" buffers_added [llength $added]]
   puts $report [format "%-28s %12d" nets_to_route [dict size $nets]]

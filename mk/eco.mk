@@ -92,7 +92,9 @@ $(BUILD)/6_vt.odb: $(BUILD)/6_vt.stamp | $(REPORTS) $(LOGS)
 # Patch: hold at FF once more, and routing of the touched nets only
 # ------------------------------------------------------------------------------
 
-# After the swaps, slew at SS is repaired to 10% under the limit, and hold
+# After the swaps, the grid SRAMs' clock pins are delayed towards their
+# clk_div4 drivers' arrival at SS (DR-34), slew at SS is repaired to 10%
+# under the limit, and hold
 # at FF in func and in shift again with a margin of 5 ps, each step on
 # flow/eco.tcl's extraction of its input, and only the nets on the cells that
 # the steps add are routed again (see flow/patch.tcl). Its extraction,
@@ -105,16 +107,19 @@ PATCH_ROUTE_ATTEMPTS := 4
 
 PATCH_FILES := flow/patch.tcl flow/eco.tcl flow/corners.tcl $(COMMON_FILES) constraints/func.sdc constraints/shift.sdc
 
-$(BUILD)/6_6_patch_slew.stamp: $(BUILD)/6_vt.odb FORCE
+$(BUILD)/6_6_patch_crossing.stamp: $(BUILD)/6_vt.odb FORCE
 	$(call stamp,$< $(PATCH_FILES),THREADS=$(THREADS))
 
-$(BUILD)/6_7_patch_hold_func.stamp: $(BUILD)/6_6_patch_slew.odb FORCE
+$(BUILD)/6_7_patch_slew.stamp: $(BUILD)/6_6_patch_crossing.odb FORCE
 	$(call stamp,$< $(PATCH_FILES),THREADS=$(THREADS))
 
-$(BUILD)/6_8_patch_hold_shift.stamp: $(BUILD)/6_7_patch_hold_func.odb FORCE
+$(BUILD)/6_8_patch_hold_func.stamp: $(BUILD)/6_7_patch_slew.odb FORCE
 	$(call stamp,$< $(PATCH_FILES),THREADS=$(THREADS))
 
-$(BUILD)/6_patch.stamp: $(BUILD)/6_8_patch_hold_shift.odb FORCE
+$(BUILD)/6_9_patch_hold_shift.stamp: $(BUILD)/6_8_patch_hold_func.odb FORCE
+	$(call stamp,$< $(PATCH_FILES),THREADS=$(THREADS))
+
+$(BUILD)/6_patch.stamp: $(BUILD)/6_9_patch_hold_shift.odb FORCE
 	$(call stamp,$< $(PATCH_FILES),THREADS=$(THREADS))
 
 define patch_step
@@ -127,9 +132,10 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).stamp | $(REPORTS) $(LOGS)
 	@grep -h -e '_ps' -e 'slew_violations' -e 'buffers_added' $(REPORTS)/6_patch_$(2).rpt
 endef
 
-$(eval $(call patch_step,6_6_patch_slew,slew,6_vt.odb))
-$(eval $(call patch_step,6_7_patch_hold_func,hold_func,6_6_patch_slew.odb))
-$(eval $(call patch_step,6_8_patch_hold_shift,hold_shift,6_7_patch_hold_func.odb))
+$(eval $(call patch_step,6_6_patch_crossing,crossing,6_vt.odb))
+$(eval $(call patch_step,6_7_patch_slew,slew,6_6_patch_crossing.odb))
+$(eval $(call patch_step,6_8_patch_hold_func,hold_func,6_7_patch_slew.odb))
+$(eval $(call patch_step,6_9_patch_hold_shift,hold_shift,6_8_patch_hold_func.odb))
 
 $(BUILD)/6_patch.odb: $(BUILD)/6_patch.stamp | $(REPORTS) $(LOGS)
 	@echo "patch      route"

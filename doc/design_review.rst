@@ -485,14 +485,16 @@ The findings, their fixes and the tests that cover them are listed below.
        clock pins keep their places in the tree, clk_div2 takes delay
        behind its multiplexer one buffer at a time on measured arrivals,
        and clk_div4 takes a tap for about eight roots, which brought its
-       grid drivers 15 ps closer to their SRAMs (R29).
+       grid drivers 15 ps closer to their SRAMs (R29). On the routed
+       layout the patch stage's crossing step delays the grid SRAMs' clock
+       pins by whole BUFx4 stages ahead of their macro buffers, towards
+       their clk_div4 drivers (specification, section 11.5).
      - own check clock_skew crossing skews in func and shift at SS, TT and
-       FF (R30)
-     - open: the serializer crossing reads at most 34.7 ps, but the grid
-       crossing reads 68.1 ps (func) and 63.0 ps (shift) at SS, within the
-       80 ps limit and over the 60 ps plan, since clk_core read 25.6 ps
-       less on sign-off's parasitics than at the clock tree stage and
-       clk_div4 6.5 ps more
+       FF (R30, R31)
+     - passed on R31: the grid crossing reads 50.0 ps (func) and 44.9 ps
+       (shift) at SS, at most 30.3 ps at TT and 21.2 ps at FF, and the
+       serializer crossing at most 34.7 ps; R30 without the crossing step
+       read 68.1 and 63.0 ps at SS on the grid crossing
    * - DR-35
      - In R27 the spare flip-flops joined clk_core as regions of their own,
        50 more roots on top of 164, and R27's tree read 325.1 to 370.3 ps at

@@ -11,10 +11,9 @@ ASAP7, and the chip places four instances of it. This document gives what the
 chip must deliver at the block's pins and what the hand-off views contain.
 Ports and their behaviour are specified in the Ilheus-IFFT interface, and
 clocks, resets and sizes in the Ilheus-IFFT specification. Every figure below
-was measured on the layout of run R27, the layout of release 1.1, on which
-sign-off gives SIGNOFF PASS (its clk_core insertion at SS stays over the
-specification's limit, section 2), and is regenerated from any later
-database (section 11).
+was measured on the layout of run R31, the layout of release 1.2, on
+which sign-off gives SIGNOFF PASS, and is regenerated from any later database
+(section 11).
 
 =======
 1 Views
@@ -52,8 +51,8 @@ internal pins, so they serve flat timing with the netlist and its SPEF. With
 the abstract, the chip writes its own constraints as section 4 describes.
 Both shift abstracts are written because scan data crosses the block's pins
 only in shift, where the dividers are bypassed and the divided registers are
-clocked through the bypass instead (6.7 ps earlier for clk_div2 and 6.3 ps
-for clk_div4 at SS in run R27, section 2), so func arcs would misplace the
+clocked through the bypass instead (6.6 ps earlier for clk_div2 and 6.3 ps
+for clk_div4 at SS in run R31, section 2), so func arcs would misplace the
 hold of every chain that ends on a divided register.
 
 ==========
@@ -81,18 +80,18 @@ which the block's SDC counts the budgets of that clock's interfaces, for an
 ideal edge at the pin and without derates. The table gives it for the late
 and the early path, as the abstract's check measured it.
 
-.. table:: Insertion from the clock pin, run R27 (ps)
+.. table:: Insertion from the clock pin, run R31 (ps)
 
    ==============  =======  ========  =======  ========
    Clock           SS late  SS early  FF late  FF early
    ==============  =======  ========  =======  ========
-   clk_core        299.3    284.8     219.7    211.0
-   clk_div2        309.4    298.1     193.8    187.5
-   clk_div4        298.8    281.4     198.0    186.0
-   clk_div2 shift  302.8    294.3     194.1    189.5
-   clk_div4 shift  292.5    277.6     198.5    188.0
-   clk_ring        131.3    124.9     91.9     88.0
-   clk_ul          112.2    107.1     80.8     78.0
+   clk_core        248.6    234.3     181.8    173.7
+   clk_div2        267.8    256.6     167.1    161.1
+   clk_div4        292.1    277.1     196.0    187.0
+   clk_div2 shift  261.2    252.9     167.4    163.1
+   clk_div4 shift  285.8    273.4     196.5    189.0
+   clk_ring        132.1    125.6     92.5     88.5
+   clk_ul          111.7    106.8     80.5     77.7
    ==============  =======  ========  =======  ========
 
 Sign-off times the clock pins driven by BUFx2_ASAP7_75t_L, whose slow edge
@@ -101,22 +100,22 @@ the mean arrival at each clock's port registers that sign-off's clock check
 reports, and the arrival at the latest register of each domain that the own
 clock check measures on the sign-off parasitics.
 
-.. table:: Clock arrival at SS with the specified driver, run R27 (ps)
+.. table:: Clock arrival at SS with the specified driver, run R31 (ps)
 
    ========  ==========  ===========  ============  =============  =====
    Clock     Mean, func  Mean, shift  Latest, func  Latest, shift  Limit
    ========  ==========  ===========  ============  =============  =====
-   clk_core  321.3       321.3        373.7         373.7          350
-   clk_div2  331.8       327.7        360.5         354.9          420
-   clk_div4  318.2       314.3        359.7         354.5          420
-   clk_ring  139.5       139.5        158.1         158.1          none
-   clk_ul    166.1       166.1        180.0         180.0          none
+   clk_core  270.5       270.5        312.7         312.7          350
+   clk_div2  290.3       286.2        316.2         310.8          420
+   clk_div4  312.8       308.9        356.5         351.3          420
+   clk_ring  140.2       140.2        159.8         159.8          none
+   clk_ul    165.6       165.6        179.4         179.4          none
    ========  ==========  ===========  ============  =============  =====
 
 The specification's limits of 350 ps (clk_core) and 420 ps (divided clocks)
-apply to the latest register. In run R27 clk_div2 and clk_div4 meet their
-limit in both modes, while clk_core, at 373.7 ps, is 23.7 ps over its limit
-(release 1.0: 390.7 ps).
+apply to the latest register. In run R31 clk_core, clk_div2 and clk_div4
+meet their limits in both modes, clk_core at 312.7 ps in func and in shift
+against its 350 ps (release 1.0: 390.7 ps).
 
 clk_div2 and clk_div4 rise together on a clk_core rising edge. Their phase is
 set by sync_in during core reset, and the neighbours' dividers are aligned by
@@ -152,14 +151,14 @@ stage at 940 ps, without clock insertion. Of that bound, the chip's path up
 to the pin may take the slack that the derated flat block leaves when the
 reset arrives at the pin on the clock edge, given below.
 
-.. table:: Reset pin slack of the flat block, run R27 (ps)
+.. table:: Reset pin slack of the flat block, run R31 (ps)
 
    ==========  =====  =====
    Pin         SS     FF
    ==========  =====  =====
-   core_rst_n  617.4  778.4
-   ring_rst_n  847.5  897.5
-   ul_rst_n    823.0  868.4
+   core_rst_n  614.0  775.0
+   ring_rst_n  844.4  896.4
+   ul_rst_n    820.2  866.6
    ==========  =====  =====
 
 =================
@@ -209,7 +208,7 @@ example for one instance.
 The neighbour's uplink word passes through the block in exactly two clk_ul
 register stages, so a word sampled at edge k leaves at edge k + 2 (the
 Ilheus-IFFT interface, section 9). The own check uplink_stages found 257 of
-257 bits through exactly two stages in run R27. Both stages sit in the middle
+257 bits through exactly two stages in run R31. Both stages sit in the middle
 band under the bus, which crosses the macro field on M5 and M7.
 
 The bus pins are on M5 and hold the same x on both edges, as given below.
@@ -227,8 +226,8 @@ The bus pins are on M5 and hold the same x on both edges, as given below.
 
 Instances stacked north over south and aligned in x can therefore join each
 ul_out pin to the next instance's ul_in pin with a straight M5 wire. The ul_in
-pins carry 0.1 to 18.4 fF of port wire each in run R27. Into the longest of
-these wires the specified driver gives edges of up to 136.7 ps at SS
+pins carry 0.2 to 19.2 fF of port wire each in run R31. Into the longest of
+these wires the specified driver gives edges of up to 142.2 ps at SS
 (ul_in_data[12]), the slowest of all data inputs.
 
 =========
@@ -237,9 +236,9 @@ these wires the specified driver gives edges of up to 136.7 ps at SS
 
 Sixteen chains run from scan_in[i] to scan_out[i], each within one clock
 group, so no lockup latch is needed. The root cluster of the divider is on no
-chain. The chain lengths of run R27 are given below.
+chain. The chain lengths of run R31 are given below.
 
-.. table:: Scan chains, run R27
+.. table:: Scan chains, run R31
 
    =======  ========  ========================
    Chains   Clock     Flip-flops
@@ -249,7 +248,7 @@ chain. The chain lengths of run R27 are given below.
    15       clk_ul    516
    =======  ========  ========================
 
-The longest chain takes 880 shift cycles, 8.80 µs at 100 MHz. The scan
+The longest chain takes 869 shift cycles, 8.69 µs at 100 MHz. The scan
 flip-flops have an inverted output only, so every hop inverts and a bit
 arrives at chain position p inverted when p is odd. In shift, scan_mode and
 scan_en are held at 1, the resets are held released and all clocks run at
@@ -273,13 +272,13 @@ them.
    VSS     M9      60      1.2 µm       4.398 + 5.4 k      2.12 to 216.82
    ======  ======  ======  ===========  =================  ============
 
-The block drew 183.1 mW in the workload run (estimate with typical macro
-views, run R27), about 262 mA at 0.7 V, so four instances draw about 1.05 A.
+The block drew 182.3 mW in the workload run (estimate with typical macro
+views, run R31), about 260 mA at 0.7 V, so four instances draw about 1.04 A.
 
 The specification allows the block 3% static drop per rail (21 mV at 0.7 V)
 with ideal supplies at every M9 pin. In a hierarchy the drops add, so the
 chip's grid may drop at most its own limit less the block's 3% at the block's
-pins. Run R27 measured 2.61% (18.3 mV) on VDD and 1.50% (10.5 mV) on VSS,
+pins. Run R31 measured 2.61% (18.3 mV) on VDD and 1.50% (10.5 mV) on VSS,
 both at u_fft.u_sram_d6 in the north-east corner, and sign-off's ir check
 passed on both rails. The block therefore stays within its share, with
 0.39% (2.7 mV) to spare on VDD. The power and drop are estimates, because
@@ -325,7 +324,7 @@ from the pin inward. They were written for the following conditions:
 
 * an ideal clock edge at the clock pins,
 * at each data input the transition that BUFx2_ASAP7_75t_L gives it into the
-  pin's own load (10.1 to 136.7 ps at SS, 5.3 to 65.0 ps at FF, run R27),
+  pin's own load (9.8 to 142.2 ps at SS, 5.1 to 67.6 ps at FF, run R31),
 * no external load, which the output tables supply,
 * no derates, since write_timing_model sets them aside,
 * in shift, scan_en cut instead of held at 1, because OpenSTA passes no clock
@@ -344,22 +343,22 @@ removes the common-path pessimism of the divider between the register that
 anchors a divided interface's budget and its capture registers, which the
 abstract, timed from its clock pin, cannot do. That leaves the abstract up to
 5.5 ps pessimistic at m_axis_tready at SS. Output setup
-reads up to 3.8 ps better on the abstract (ul_out_data), from the
+reads up to 4.4 ps better on the abstract (ul_out_data), from the
 interpolation of its load tables. The tolerance covers both with 2.5 ps to
 spare. Hold at an output is
 allowed to read better on the abstract by up to 30 ps at SS and 16 ps at FF
-(section 9.3). The results of run R27 are given below, as abstract minus flat.
+(section 9.3). The results of run R31 are given below, as abstract minus flat.
 
-.. table:: Abstract against flat, run R27 (ps)
+.. table:: Abstract against flat, run R31 (ps)
 
-   ========  ============  ===========  ============  =============  ======
-   Run       Input setup   Input hold   Output setup  Output hold    Result
-   ========  ============  ===========  ============  =============  ======
-   func SS   −5.5 to +0.1  −5.5 to 0.0  +0.5 to +3.8  +5.6 to +23.5  PASS
-   func FF   −3.0 to 0.0   −3.1 to 0.0  +0.5 to +3.0  +1.9 to +13.4  PASS
-   shift SS  −2.7 to +0.1  −2.7 to 0.0  +0.5 to +3.8  +5.6 to +22.3  PASS
-   shift FF  −1.4 to 0.0   −1.4 to 0.0  +0.5 to +3.0  +1.9 to +13.1  PASS
-   ========  ============  ===========  ============  =============  ======
+   ========  ===========  ===========  ============  =============  ======
+   Run       Input setup  Input hold   Output setup  Output hold    Result
+   ========  ===========  ===========  ============  =============  ======
+   func SS   −5.4 to 0.0  −5.5 to 0.0  +0.5 to +4.3  +5.3 to +24.6  PASS
+   func FF   −3.1 to 0.0  −3.1 to 0.0  +0.5 to +3.6  +1.3 to +14.9  PASS
+   shift SS  −2.7 to 0.0  −2.7 to 0.0  +0.5 to +4.4  +5.3 to +24.6  PASS
+   shift FF  −1.4 to 0.0  −1.4 to 0.0  +0.5 to +3.5  +1.3 to +14.9  PASS
+   ========  ===========  ===========  ============  =============  ======
 
 Each run compares 1,654 port checks. The reset pins are left out, because the
 block bounds them without clock insertion (section 3), which no arc can hold.
@@ -373,21 +372,22 @@ The chip keeps the following in mind when it times with the abstract instead
 of the flat block:
 
 * **Derates.** The abstract carries no on-chip variation. With the SDC's 5%
-  derates (10% on the macros) the flat block lost up to 59.4 ps of setup
-  slack (ring_in_valid) and 43.7 ps of hold slack (scan_in[0]) at a port at
-  SS, and 33.1 ps and 29.1 ps at FF (run R27). In run R24 the other ring
+  derates (10% on the macros) the flat block lost up to 59.8 ps of setup
+  slack (ring_in_valid) and 36.3 ps of hold slack (scan_in[0]) at a port at
+  SS, and 33.4 ps and 23.9 ps at FF (run R31). In run R24 the other ring
   inputs, m_axis_tready, the scan inputs and sync_in lost 25 to 39 ps of
-  setup slack at SS; run R27's figures were not broken down by port. The chip keeps these figures as margin at the block's ports, or
+  setup slack at SS. The figures of runs R27 and R31 were not broken down by
+  port. The chip keeps these figures as margin at the block's ports, or
   signs off flat.
 * **Early clock-to-output.** The abstract gives each output the late
-  clock-to-output only, so hold at the block's outputs reads up to 23.5 ps
-  (SS) and 13.4 ps (FF) better than flat (run R27), the most at scan_out,
+  clock-to-output only, so hold at the block's outputs reads up to 24.6 ps
+  (SS) and 14.9 ps (FF) better than flat (run R31), the most at scan_out,
   s_axis_tready and m_axis. The chip keeps 30 ps (SS) and 16 ps (FF) of hold
   slack at every path that starts at a block output.
 * **Pin load.** The chip's driver sees each input pin as a lumped capacitance
-  that includes the port wire (2.3 to 20.5 fF on the ul_in pins). Into the
-  long ul_in wires the specified driver then reads up to 11.0 ps slower at SS
-  and 7.8 ps at FF than in the flat block (run R27, ul_in_data[5]), which is
+  that includes the port wire (2.3 to 21.4 fF on the ul_in pins). Into the
+  long ul_in wires the specified driver then reads up to 11.1 ps slower at SS
+  and 7.9 ps at FF than in the flat block (run R31, ul_in_data[5]), which is
   pessimistic for setup and optimistic for hold by as much. The figure is the
   driver's delay into the abstract's pin less its delay into the flat block's
   port wire and loads, the wire's own delay being part of the arc.
@@ -411,7 +411,7 @@ and 10 µm from the clock pins. Every cluster holds 17 spares and 2 tie cells,
 as the table below gives, so the spares come to 0.99% of the 85,556 logic
 cells of the netlist. Release 1.0 (run R24) had no spares.
 
-.. table:: Spare cells, run R27
+.. table:: Spare cells, run R31
 
    ===========================  ====================  ===========  =====  ==========
    Kind                         Cell                  Per cluster  Cells  Area (µm²)
@@ -447,7 +447,7 @@ its D pin. Ungated leaves lie only under the free regions of clk_core, so
 most spare flip-flops are tied. The table below gives each one's clock
 pin, from the clock tree stage's report 5_1_spares_clock.rpt.
 
-.. table:: Spare flip-flop clock pins, run R30
+.. table:: Spare flip-flop clock pins, run R31
 
    ========  ========================  ========================
    Cluster   dff_0                     dff_1
@@ -531,10 +531,9 @@ reached the clock tree.
 11 Refreshing the views
 =========================
 
-The committed views of this revision come from run R30, whose layout is
-not signed off (README, section 2); the figures in sections 2 to 9 are
-still those of run R27. Once a new final
-database is made, the views are rebuilt and committed as follows:
+The committed views of this revision and the figures in this document come
+from run R31. Once a new final database is made, the views are rebuilt and
+committed as follows:
 
 #. ``make views``, which builds every view of section 1.
 #. ``make views-refresh``, which copies the LEF, the four Liberty abstracts

@@ -1114,6 +1114,22 @@ In the trial of run R29 the clk_core to clk_div4 and clk_core to clk_div2
 crossing skews read 37.6 and 31.1 ps in func and 32.6 and 31.0 ps in shift
 at global route (DR-34).
 
+On the routed layout of run R30 the grid crossing read 68.1 ps at SS on
+sign-off's parasitics: the grid SRAMs' clk_core pins 277.1 to 298.9 ps and
+the clk_div4 registers that drive their inputs 331.7 to 345.2 ps. The
+patch stage's crossing step therefore delays the grid SRAMs' clock pins
+after routing. Each grid SRAM has a macro buffer of its own, and the step
+puts whole BUFx4 stages, the cells of the tree's delay chains, ahead of
+it, one at a time and timed again after each, while the pin stays under
+the drivers' mean arrival less 25 ps and under clk_core's latest register
+clock pin. A stage on the SRAM pin itself, whose load is about 25 fF,
+would give about 100 ps and is not used. The patch stage's hold steps then
+repair hold at FF with the delayed pins, and only the nets on the new
+cells are routed again. On run R31 the step added five stages (the SRAMs
+at 277 to 282 ps) and left the three at 295 to 299 ps as they were, and
+the grid crossing read 50.0 ps in func and 44.9 ps in shift at SS on
+sign-off's parasitics, and at most 30.3 ps at TT and FF.
+
 11.6 Path budgets
 -----------------
 

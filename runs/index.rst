@@ -373,3 +373,30 @@ has no figure. A dash means the stage was not reached.
      - 96,222 (sign-off)
      - 55.5% (13,507.9 µm², sign-off)
      - r30_release_1_2_build.rst
+   * - R31
+     - 7c237c0 up to the swaps (R30's build folder), 9395ce5 patch stage,
+       fill, GDS and views; 6c135aa and 16b03fd sign-off
+     - patch stage (crossing, slew and hold steps, routing of 16 nets) and
+       views; sign-off runs (section 4 of the record); every own check
+       passes, grid crossing 50.0 ps at SS
+     - +4.9 (sign-off, SS, func)
+     - 0
+     - +7.9 func, +7.9 shift at FF (sign-off)
+     - 0 (R30's global route)
+     - 0 after the patch routing (5 passes, after one session stopped by
+       DRT-1231); drc 0
+     - 96,230 (sign-off)
+     - 55.5% (13,508.7 µm², sign-off)
+     - r31_patch_crossing_slew.rst
+   * - R32
+     - 9395ce5 (a clean clone, from an empty build folder)
+     - every layout stage and the views (``make gds``, ``make views``);
+       databases, GDS and views equal R31's byte for byte
+     - as R31
+     - as R31
+     - as R31
+     - 0 (as R30)
+     - as R31
+     - 96,230 (as R31)
+     - as R31
+     - r31_patch_crossing_slew.rst (section 6)

@@ -15,84 +15,81 @@ level, `ilheus_ifft`, in ASAP7 at 1.0625 GHz with 22 SRAM macros and five
 clocks, and is taken from SystemVerilog to GDS by the project's own Yosys and
 OpenROAD scripts.
 
-<img src="doc/figures/routed.png" alt="Routed layout of run R30" width="480">
+<img src="doc/figures/routed.png" alt="Routed layout of run R31" width="480">
 
 ## 1 Targets and results
 
 The table gives each target against its latest figure, with the run and
-commit that measured it. Run R30 is the layout of the fifth clock tree
-structure, built by `make signoff` from an empty build folder on the flow
-files of 7c237c0, with its sign-off run and own checks made on commit
-b3d5c19 (views). Release 1.1 is the layout of run R27 (commit 87c984c). Timing figures rest on the
-typical-only fakeram views, which the constraints derate by 10%, so every
-figure from the clock tree on is an estimate for the SRAM paths.
+commit that measured it. Run R31 is the layout of release 1.2: the stages
+of run R30, built by `make signoff` from an empty build folder on the flow
+of 7c237c0, and the patch stage, fill, GDS and views of 9395ce5 in a copy
+of that folder. Its sign-off runs and own checks were made on commits
+6c135aa (views) and 16b03fd. Timing figures rest on the typical-only
+fakeram views, which the constraints derate by 10%, so every figure from
+the clock tree on is an estimate for the SRAM paths.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| IFFT input rate, workload (bench_ifft_msps) | at least 918 Msps | 987.2 Msps | sign-off run, R30 | b3d5c19 |
-| Mixed sizes rate (bench_mixed_msps) | recorded | 982.9 Msps | sign-off run, R30 | b3d5c19 |
-| Testbench runs | all pass | 17 of 17 items (12 runs) | sign-off run, R30 | b3d5c19 |
-| Mutants, all modules | at least 26 of 30 | 29 of 30 (survivor 3, section 2) | sign-off run, R30 (tests of R28) | b3d5c19 |
-| Mutants, control logic | at least 14 of 20 | 19 of 20 (survivor 94) | sign-off run, R30 | b3d5c19 |
-| Line and branch coverage | at least 90% | 98.7% / 98.1% | sign-off run, R30 | b3d5c19 |
-| RTL against the layout (rtl check) | passes | passes on the final layout | sign-off run, R30 | b3d5c19 |
-| Cells at synthesis | about 50,000 | 85,580 in the flow, 85,558 in sign-off's synthesis, at IFFT_WIDTH 14 (R24 86,326) | `make synth`, sign-off run, R30 | b3d5c19 |
+| IFFT input rate, workload (bench_ifft_msps) | at least 918 Msps | 987.2 Msps | sign-off run, R31 | 16b03fd |
+| Mixed sizes rate (bench_mixed_msps) | recorded | 982.9 Msps | sign-off run, R31 | 16b03fd |
+| Testbench runs | all pass | 17 of 17 items (12 runs) | sign-off run, R31 | 16b03fd |
+| Mutants, all modules | at least 26 of 30 | 29 of 30 (survivor 3, section 2) | sign-off run, R31 (tests of R28) | 16b03fd |
+| Mutants, control logic | at least 14 of 20 | 19 of 20 (survivor 94) | sign-off run, R31 | 16b03fd |
+| Line and branch coverage | at least 90% | 98.7% / 98.1% | sign-off run, R31 | 16b03fd |
+| RTL against the layout (rtl check) | passes | passes on the final layout | sign-off run, R31 | 16b03fd |
+| Cells at synthesis | about 50,000 | 85,580 in the flow, 85,558 in sign-off's synthesis, at IFFT_WIDTH 14 (R24 86,326) | `make synth`, sign-off run, R31 | 16b03fd |
 | IFFT_WIDTH | 14 to 16 | 14 (86,546 / 88,717 / 91,212 cells at 14 / 15 / 16 before f7c7532) | `make synth`, R02 | 5ab9ec9 |
 | Spare cells | about 1% of the cells | 850 spares in 50 clusters and 100 tie cells, 0.99% of the logic cells; of the 100 spare flip-flops 18 on clk_core leaf nets and 82 with the clock pin tied low | `make signoff` (place and cts stages), R30 | 7c237c0 |
-| Outline (die_area_um2) | 71,900 to 71,930 µm² | 71,915.9 µm², 328.428 x 218.970 µm, fixed | sign-off run, R30 | b3d5c19 |
-| Starting utilization | 52% | 51.72% (55.5% placed, sign-off) | own check floorplan and sign-off run, R30 | b3d5c19 |
-| Aspect ratio | 1.5:1, wide east-west | 1.500 | own check floorplan, R30 | b3d5c19 |
+| Outline (die_area_um2) | 71,900 to 71,930 µm² | 71,915.9 µm², 328.428 x 218.970 µm, fixed | sign-off run, R31 | 16b03fd |
+| Starting utilization | 52% | 51.72% (55.5% placed, sign-off) | own check floorplan and sign-off run, R31 | 16b03fd |
+| Aspect ratio | 1.5:1, wide east-west | 1.500 | own check floorplan, R31 | 16b03fd |
 | Setup at placement, SS, ideal clocks | WNS no worse than -47 ps | +0.6 ps | `make place`, R27 | 9fd51c7 |
-| Scan chains | 16, by clock group | 16, flush of the final netlist passes | own check scan_flush, R30 | b3d5c19 |
+| Scan chains | 16, by clock group | 16, flush of the final netlist passes | own check scan_flush, R31 | 16b03fd |
 | Global route | no overflow, timing nearly met | 0 overflow, -3.0 ps at SS after repair, 27 gcells over 80% of their tracks | `make signoff` (grt stage), R30 | 7c237c0 |
-| Detailed routing | no violation | 0 after the ECO's routing of every net (21 passes); the first routing left 1 after 64 passes | `make signoff` (route and eco stages), R30 | 7c237c0 |
-| Layout rules (drc) | no marker outside the rules that stock blocks break | 0, with the skeleton's rule created at the layers' width by the clock tree stage | sign-off run, R30 | b3d5c19 |
-| clk_core insertion, SS | at most 350 ps | 312.7 ps in both modes (R27 373.7 ps, R24 390.7 ps) | own check clock_skew on sign-off's parasitics, R30 | b3d5c19 |
-| clk_div2 / clk_div4 insertion, SS | at most 420 ps | 316.2 / 356.5 ps func, 310.8 / 351.3 ps shift | own check clock_skew, R30 | b3d5c19 |
-| Skew in a domain, SS | at most 80 ps | 39.4 / 8.8 / 36.9 ps on clk_core / clk_div2 / clk_div4 | own check clock_skew, R30 | b3d5c19 |
-| Crossing skew, SS | at most 80 ps (plan 60 ps) | func 68.1 ps grid, 34.7 ps serializer, shift 63.0 / 29.2 ps; at TT and FF at most 43.1 ps; the grid crossing is over the plan (section 2) | own check clock_skew, R30 | b3d5c19 |
-| Setup, sign-off | not negative | +4.8 ps at SS in func (R27 +2.3 ps); every mode and corner passes | sign-off run, R30 | b3d5c19 |
-| Hold, sign-off | not negative | +9.0 ps at FF in func and in shift (R27 +10.1 ps) | sign-off run, R30 | b3d5c19 |
-| Slew, capacitance | within Liberty's limits | fails: 5 clock gate SE pins 0.01 to 3.0 ps over 320 ps at SS and FF (signoff/pending); R27 passed | sign-off run, R30 | b3d5c19 |
-| Static IR drop | at most 3% a rail | 2.61% (18.3 mV), ir check passes | sign-off run, R30 | b3d5c19 |
-| SLVT share of cells | at most 32% | 10.20% of the final layout's standard cells | own check slvt_share, R30 | b3d5c19 |
-| Uplink stages | exactly two | 257 of 257 bits, 514 flops | own check uplink_stages, R30 | b3d5c19 |
-| Power, workload | recorded | 182.3 mW (estimate, typical macro views) | sign-off run, R30 | b3d5c19 |
-| Whole sign-off run | SIGNOFF PASS | R30: SIGNOFF FAIL, 28 checks pass, electrical fails; R27 (release 1.1): SIGNOFF PASS, 29 pass | sign-off run with `--record`, R30; `make signoff`, R27 | b3d5c19; 87c984c |
-| Release run | SIGNOFF PASS | not run on R30; R27 (release 1.1): SIGNOFF PASS, 30 checks pass | `signoff run --release`, R27 | 87c984c |
-| Own checks | all pass | every own check passes (the sign-off run row aside) | `make own-checks`, R30 | b3d5c19 |
+| Detailed routing | no violation | 0 after the ECO's routing of every net (21 passes, R30) and after the patch stage's routing of 16 nets (5 passes, R31); the first routing left 1 after 64 passes | `make signoff` (route and eco stages), R30; `make gds` (patch stage), R31 | 7c237c0; 9395ce5 |
+| Layout rules (drc) | no marker outside the rules that stock blocks break | 0, with the skeleton's rule created at the layers' width by the clock tree stage | sign-off run, R31 | 16b03fd |
+| clk_core insertion, SS | at most 350 ps | 312.7 ps in both modes (R27 373.7 ps, R24 390.7 ps) | own check clock_skew on sign-off's parasitics, R31 | 16b03fd |
+| clk_div2 / clk_div4 insertion, SS | at most 420 ps | 316.2 / 356.5 ps func, 310.8 / 351.3 ps shift | own check clock_skew, R31 | 16b03fd |
+| Skew in a domain, SS | at most 80 ps | 39.1 / 8.8 / 36.9 ps on clk_core / clk_div2 / clk_div4 | own check clock_skew, R31 | 16b03fd |
+| Crossing skew, SS | at most 80 ps (plan 60 ps) | func 50.0 ps grid, 34.7 ps serializer, shift 44.9 / 29.2 ps; at TT and FF at most 33.6 ps, within the plan everywhere (R30 without the crossing step: 68.1 / 63.0 ps grid at SS) | own check clock_skew, R31 | 16b03fd |
+| Setup, sign-off | not negative | +4.9 ps at SS in func (R27 +2.3 ps); every mode and corner passes | sign-off run, R31 | 16b03fd |
+| Hold, sign-off | not negative | +7.9 ps at FF in func and in shift (R27 +10.1 ps) | sign-off run, R31 | 16b03fd |
+| Slew, capacitance | within Liberty's limits | passes, electrical 13 of 13 items (R30 failed on 5 clock gate SE pins, cleared by the patch stage's slew step) | sign-off run, R31 | 16b03fd |
+| Static IR drop | at most 3% a rail | 2.61% (18.3 mV), ir check passes | sign-off run, R31 | 16b03fd |
+| SLVT share of cells | at most 32% | 10.20% of the final layout's standard cells | own check slvt_share, R31 | 16b03fd |
+| Uplink stages | exactly two | 257 of 257 bits, 514 flops | own check uplink_stages, R31 | 16b03fd |
+| Power, workload | recorded | 182.3 mW (estimate, typical macro views) | sign-off run, R31 | 16b03fd |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass | sign-off run with `--record`, R31 | 16b03fd |
+| Release run | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass | `signoff run --release`, R31 | 16b03fd |
+| Own checks | all pass | every own check passes | `make own-checks`, R31 | 16b03fd |
 
 ## 2 Status
 
-Release 1.1 (run R27, commit 87c984c) is the signed-off layout: its whole
-run under `make signoff` gave SIGNOFF PASS with 29 checks passed, and
-`signoff run --release` SIGNOFF PASS with 30. It can be built again from
-that commit.
-
-Run R30 is the candidate for release 1.2, the fifth clock tree structure
-(runs/r29_cts_fifth_structure.rst, runs/r30_release_1_2_build.rst). It
-closes clk_core's insertion: 312.7 ps at SS on sign-off's parasitics
-against 350 ps, where R27 read 373.7 ps. It creates the clock skeleton's
-rule at the layers' own width at the clock tree stage, so the patch stage
-changes no rule, and it joins the spare flip-flops to leaf nets after the
-tree, or ties their clock pin. The tests of R28 catch mutants 2, 4, 18 and
-98, and the mutants check reads 29 of 30 and 19 of 20. R30's sign-off run
-gave SIGNOFF FAIL on one check, electrical, and every own check passes.
-R30 is not signed off, and no release run was made on it.
+Release 1.2 (run R31, commit 16b03fd) is the signed-off layout. Sign-off's
+whole run with `--record` gave SIGNOFF PASS with 29 checks passed,
+`signoff run --release` SIGNOFF PASS with 30, and every own check passes
+([Release 1.2 of the block](runs/release_1_2.rst)). It closes clk_core's
+insertion, 312.7 ps at SS on sign-off's parasitics against 350 ps (release
+1.1: 373.7 ps), with the fifth clock tree structure of R29 and R30. The
+clock tree stage creates the skeleton's rule at the layers' own width, the
+spare flip-flops join leaf nets after the tree or have their clock pin
+tied, and the tests of R28 catch mutants 2, 4, 18 and 98. On the routed
+layout the patch stage delays the grid SRAMs' clock pins towards their
+clk_div4 drivers, which brings the grid crossing from 68.1 to 50.0 ps at
+SS, buffers the loads whose slew on the extracted wire is within 10% of
+the limit, and routes the touched nets again, taking off the wire of any
+untouched net whose pin the router reports without access (DRT-1231).
+Release 1.1 (run R27, commit 87c984c) can still be built from its commit.
 
 Open:
 
-- Slew on five clock gate SE pins of one repair buffer's net, 0.01 to 3.0
-  ps over the kit's 320 ps at SS and FF, fails sign-off's electrical check
-  on R30 (signoff/pending). A patch step that buffers those loads cleared
-  them on the flow's extraction, but its routing stopped with DRT-1231 on
-  an untouched scan flop's pin, and it was reverted (R30 record, section
-  6). With that pin's net unrouted as well, a scratch routing ended clean
-  and left no pin over 288 ps on the flow's extraction.
-- The grid crossing skew reads 68.1 ps (func) and 63.0 ps (shift) at SS on
-  R30, within the 80 ps limit and over the 60 ps of the plan (DR-34).
-  clk_core read 25.6 ps less on sign-off's parasitics than at the clock
-  tree stage, clk_div4 6.5 ps more, and the cause was not looked into.
+- No uninterrupted `make signoff` has run from a clean clone of the
+  release commit. R31's stages up to the threshold-voltage swaps are R30's,
+  built in an empty folder on 7c237c0, and its patch stage, fill, GDS and
+  views were built on 9395ce5 in a copy of that folder. Run R32, `make
+  gds` and `make views` from an empty build folder in a clone of 9395ce5,
+  gave the same databases, GDS and views byte for byte (R31 record,
+  section 6), but sign-off was not run from a clean clone of 16b03fd.
 - Mutants 3 and 94 survive. Mutant 3 is a grid bit that is never read at
   IFFT_WIDTH 14. Mutant 94 is argued equivalent, and its proof gave no
   verdict in 20 minutes (runs/r28_mutant_tests.rst). Gate-level runs keep
@@ -100,10 +97,9 @@ Open:
 - 82 of the 100 spare flip-flops have their clock pin tied low, since
   ungated leaf nets lie only under clk_core's free regions (integration
   notes, section 10).
-- No uninterrupted `make signoff` has run from a clean clone of a commit
-  that holds R30's views and bench: R30's layout was built by `make
-  signoff` in a clone of 7c237c0, whose sign-off run was stopped as it
-  started, and its sign-off run and own checks were made from b3d5c19.
+- clk_core read 25.6 ps less on sign-off's parasitics than at the clock
+  tree stage on R30, where R27 read 3.4 ps more, and the cause was not
+  looked into.
 - The cell count, 85,580 at synthesis against the specification's estimate
   of about 50,000, is broken down by unit in the specification's units
   table.
@@ -144,9 +140,9 @@ build/ilheus_ifft/. They are `synth`, `floorplan`, `pdn`, `place`, `cts`
 (port buffers, clock trees, setup repair at SS), `hold` (hold repair at FF,
 func then shift), `grt` (global route and setup repair), `route` (detailed
 route), `eco` (repairs on the flow's own extraction, routing of every net
-again, threshold-voltage swaps), `patch` (hold at FF once more after the
-swaps, and routing of the touched nets only), `final` (fill) and `gds` (KLayout
-stream).
+again, threshold-voltage swaps), `patch` (grid SRAM clock delay, slew and
+hold at FF once more after the swaps, and routing of the touched nets
+only), `final` (fill) and `gds` (KLayout stream).
 A stage reruns when the content of its inputs changes. `THREADS` (default 8)
 and `DRT_END_ITER` (unset, so the router runs to its own limit of 64 passes)
 are among those inputs, so a run repeats exactly at the same values.
@@ -167,7 +163,7 @@ flat block. Their table is build/signoff/own_checks.txt, and an own check
 that misses stands in signoff/pending under its name.
 `make own-checks-selftest` shows every own check failing on a broken input.
 `make routed-image`, `make congestion-image`, `make unit-cells` and
-`make integration-figures INTEGRATION_RUN=R27` regenerate the pictures, the
+`make integration-figures INTEGRATION_RUN=R31` regenerate the pictures, the
 cells per unit and the figures of the integration notes from a finished
 build.
 
@@ -179,6 +175,7 @@ The table gives the build of each release.
 |---|---|---|---|
 | 1.0 | R24 | 06db4aa (RTL of facfc44) | [Release 1.0 of the block](runs/release_1_0.rst) |
 | 1.1 | R27 | 87c984c (RTL of 2990947, flow of fd9128c) | [Release 1.1 of the block](runs/release_1_1.rst) |
+| 1.2 | R31 | 16b03fd (RTL of 2990947, flow of 9395ce5, views of 6c135aa) | [Release 1.2 of the block](runs/release_1_2.rst) |
 
 Each release rebuilds from its commit with `make signoff`.
 

@@ -391,7 +391,9 @@ has no figure. A dash means the stage was not reached.
    * - R32
      - 9395ce5 (a clean clone, from an empty build folder)
      - every layout stage and the views (``make gds``, ``make views``);
-       databases, GDS and views equal R31's byte for byte
+       databases, GDS and views equal R31's byte for byte; then ``make
+       signoff`` at 051df7c: SIGNOFF PASS (28, lock not applicable), every
+       own check passes
      - as R31
      - as R31
      - as R31

@@ -184,4 +184,16 @@ LEF, Liberty abstracts and pin table equal the committed ones of 6c135aa.
 The route step's first session stopped with DRT-1231 on the same pin as in
 R31, and the second routed clean. The stages took 154 minutes of tool
 time, the detailed routing 45.7 minutes and the ECO's routing 63.1 minutes
-of it. No sign-off run was made in this folder.
+of it.
+
+The clone was then brought to 051df7c, whose flow files are the same,
+and ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` ran in the same
+folder. No stage ran again, and in 66 minutes its sign-off run and every
+own check passed:
+
+.. code-block:: text
+
+   signoff_run   PASS   SIGNOFF PASS ilheus_ifft: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+The lock check was not applicable there, since that clone had no lock
+beside it, and its record left runs/signoff.csv unchanged.

@@ -153,6 +153,12 @@ of the release commit. Every database it wrote from synthesis to
 6_final.odb, the DEF and the GDS are byte for byte those of R31, and its
 LEF, Liberty abstracts and pin table equal the committed views (the SPEF
 differs in its date line alone). Its tool time was 154 minutes at 8
-threads, while sign-off and the own checks shared the machine. No
-uninterrupted ``make signoff`` from a clean clone of the release commit
-was made, so the sign-off of this release rests on R31's build folder.
+threads, while sign-off and the own checks shared the machine. The clone
+was then brought to 051df7c and ``make signoff THREADS=8
+SIGNOFF_ARGS=--record`` ran in the same folder. No stage ran again, its
+sign-off run gave SIGNOFF PASS with 28 checks passed (lock not applicable,
+since the clone had no lock beside it), and every own check passed.
+
+No single uninterrupted ``make signoff`` from a clean clone of the release
+commit was made. From a clean clone of 051df7c with an empty HOME,
+``.ci/run`` passed in 22 min 45 s at 8 threads.

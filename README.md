@@ -59,7 +59,7 @@ the clock tree on is an estimate for the SRAM paths.
 | SLVT share of cells | at most 32% | 10.20% of the final layout's standard cells | own check slvt_share, R31 | 16b03fd |
 | Uplink stages | exactly two | 257 of 257 bits, 514 flops | own check uplink_stages, R31 | 16b03fd |
 | Power, workload | recorded | 182.3 mW (estimate, typical macro views) | sign-off run, R31 | 16b03fd |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass | sign-off run with `--record`, R31 | 16b03fd |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass; `make signoff` in R32's empty-folder build: SIGNOFF PASS, 28 (lock not applicable there) and every own check | sign-off run with `--record`, R31; `make signoff`, R32 | 16b03fd; 051df7c |
 | Release run | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass | `signoff run --release`, R31 | 16b03fd |
 | Own checks | all pass | every own check passes | `make own-checks`, R31 | 16b03fd |
 
@@ -88,8 +88,10 @@ Open:
   built in an empty folder on 7c237c0, and its patch stage, fill, GDS and
   views were built on 9395ce5 in a copy of that folder. Run R32, `make
   gds` and `make views` from an empty build folder in a clone of 9395ce5,
-  gave the same databases, GDS and views byte for byte (R31 record,
-  section 6), but sign-off was not run from a clean clone of 16b03fd.
+  gave the same databases, GDS and views byte for byte, and `make signoff`
+  in that folder at 051df7c then gave SIGNOFF PASS with every own check
+  passing (R31 record, section 6). One uninterrupted run from a clean
+  clone is still to be made.
 - Mutants 3 and 94 survive. Mutant 3 is a grid bit that is never read at
   IFFT_WIDTH 14. Mutant 94 is argued equivalent, and its proof gave no
   verdict in 20 minutes (runs/r28_mutant_tests.rst). Gate-level runs keep
@@ -132,8 +134,8 @@ on a broken model, the flow through placement with scan stitching, the flow
 checks, the floorplan check and its failure on a broken database, the scan
 flush through all 16 chains and its failure on a swapped chain order, and
 `signoff run --early` on the placed database. From a clean clone of commit
-230f27e with an empty HOME, `.ci/run` passed in 27 min 46 s at 8 threads
-(839f972: 36 min 46 s while a flow run shared the machine).
+051df7c with an empty HOME, `.ci/run` passed in 22 min 45 s at 8 threads
+while a sign-off run shared the machine (230f27e: 27 min 46 s).
 
 The flow stages are make targets, and each writes a database under
 build/ilheus_ifft/. They are `synth`, `floorplan`, `pdn`, `place`, `cts`

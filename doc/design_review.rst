@@ -426,7 +426,7 @@ The findings, their fixes and the tests that cover them are listed below.
      - reading of section 11.5
      - passed
    * - DR-31
-     - The plan gives the long clock hops double width and spacing on M6 or
+     - The clock structure gave the long clock hops double width and spacing on M6 or
        M7. 64 nm is an even multiple of the layers' 32 nm minimum width,
        which the kit's deck forbids (M6.W.3, M7.W.3), and the LEF's width
        table for M6 lists 32, 160, 288, 416 and 544 nm only. Sign-off's drc

@@ -1087,7 +1087,7 @@ in the south-west corner.
 R27's trunk was a port buffer and a trunk buffer over 198 µm to a root at
 (179.2, 130.4) µm. R24's and R27's routed trees read 3 to 4 ps more on
 sign-off's parasitics than at their clock tree stage, which the 10 ps
-between the plan and the limit covers. R30's, built as above, read 312.7
+between the 340 ps budget and the limit covers. R30's, built as above, read 312.7
 ps, 25.6 ps less.
 
 The divided clocks start at the divider. Both divider flops take clk_core

@@ -51,7 +51,7 @@ the clock tree on is an estimate for the SRAM paths.
 | clk_core insertion, SS | at most 350 ps | 312.7 ps in both modes (R27 373.7 ps, R24 390.7 ps) | own check clock_skew on sign-off's parasitics, R31 | 16b03fd |
 | clk_div2 / clk_div4 insertion, SS | at most 420 ps | 316.2 / 356.5 ps func, 310.8 / 351.3 ps shift | own check clock_skew, R31 | 16b03fd |
 | Skew in a domain, SS | at most 80 ps | 39.1 / 8.8 / 36.9 ps on clk_core / clk_div2 / clk_div4 | own check clock_skew, R31 | 16b03fd |
-| Crossing skew, SS | at most 80 ps (plan 60 ps) | func 50.0 ps grid, 34.7 ps serializer, shift 44.9 / 29.2 ps; at TT and FF at most 33.6 ps, within the plan everywhere (R30 without the crossing step: 68.1 / 63.0 ps grid at SS) | own check clock_skew, R31 | 16b03fd |
+| Crossing skew, SS | at most 80 ps (budget 60 ps) | func 50.0 ps grid, 34.7 ps serializer, shift 44.9 / 29.2 ps; at TT and FF at most 33.6 ps, within the budget everywhere (R30 without the crossing step: 68.1 / 63.0 ps grid at SS) | own check clock_skew, R31 | 16b03fd |
 | Setup, sign-off | not negative | +4.9 ps at SS in func (R27 +2.3 ps); every mode and corner passes | sign-off run, R31 | 16b03fd |
 | Hold, sign-off | not negative | +7.9 ps at FF in func and in shift (R27 +10.1 ps) | sign-off run, R31 | 16b03fd |
 | Slew, capacitance | within Liberty's limits | passes, electrical 13 of 13 items (R30 failed on 5 clock gate SE pins, cleared by the patch stage's slew step) | sign-off run, R31 | 16b03fd |

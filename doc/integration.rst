@@ -135,8 +135,13 @@ clk_core signal to all four instances.
 3 Resets
 ==========
 
-Each reset is asserted asynchronously and released through a two-flop
-synchronizer in its domain. The minimum lengths are those of the
+Each reset pin is asserted and released through a two-flop synchronizer in
+its domain, and every register clears synchronously. A domain therefore
+enters reset at the second edge of its own clock after the pin falls (the
+third if the first stage goes metastable), and only while that clock runs
+(Ilheus-IFFT specification, section 7.1). Until then the ports still act, so
+ring words at the first two clk_ring edges pass and s_axis_tready can stay
+high for up to 21 clk_core cycles. The minimum lengths are those of the
 Ilheus-IFFT specification, section 7.3.
 
 .. table:: Resets

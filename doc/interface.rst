@@ -19,7 +19,7 @@ a statement that applies to one release only names that release.
 -------------
 
 The ports are listed below in the order of the module header. The only
-parameter, IFFT_WIDTH (14 to 16, default 16), changes no port. Every output
+parameter, IFFT_WIDTH (14 to 16, default 14), changes no port. Every output
 port is driven directly by a flip-flop. clk_div2 and clk_div4 are made inside
 the block and are not ports, and their edges are fixed by sync_in (section 8).
 
@@ -142,11 +142,12 @@ low.
 
 The loader holds the next eight commands in issue order, the head and seven
 after it. Commands of a muted slot (active count 0) expect no packet. A muted
-command that reaches the head is handed over as an all-zero symbol without
-setting symbol_lost. The comparisons below skip muted commands, but they still
-count among the eight, and in resync they do not count as removals. For the
-other commands, the received count R of a symbol is 4 × (beats accepted in
-its packet), capped at the active count A. The cases are given below.
+command that reaches the head is handed over as an all-zero symbol before any
+packet is compared, and without setting symbol_lost. The comparisons below
+skip muted commands, but they still count among the eight, and in resync they
+do not count as removals. For the other commands, the received count R of a
+symbol is 4 × (beats accepted in its packet), capped at the active count A.
+The cases are given below.
 
 .. list-table:: Packet matching
    :header-rows: 1
@@ -385,8 +386,9 @@ through ifft_sync_bit. The bits are given below, and bits 31:10 read 0.
      - clk_core, core
    * - 4
      - symbol_lost
-     - A command leaves as a zero symbol because a packet matched a later
-       command, in the lookahead or in resync (section 2.3).
+     - A command that expects a packet leaves as a zero symbol because a
+       packet matched a later command, in the lookahead or in resync
+       (section 2.3).
      - clk_div4, core
    * - 5
      - packet_dropped
@@ -420,7 +422,9 @@ domain 8 clk_ring cycles after the data word of the clearing write, and an
 event after that is kept. A read frame whose header arrives 8 or more clk_ring
 cycles after that data word returns the cleared value, unless a later event
 has set the bit again. A bit that is set appears in STATUS after the two-flop
-synchronizer, within three clk_ring cycles.
+synchronizer, within three clk_ring cycles. After a ring reset, a read whose
+header arrives before the fifth clk_ring edge after ring_rst_n rises may
+return 0 for bits set in their source domains.
 
 ==========
 6 Commit
@@ -434,8 +438,8 @@ clk_div4 cycle and raises the acknowledge, which crosses back the same way.
 The ring node drops the request when it sees the acknowledge, and the
 scheduler drops the acknowledge when it sees the request low. The commit stays
 pending, and CONTROL.commit reads 1, until the synchronized acknowledge has
-fallen in clk_ring. A write of CONTROL.commit = 1 while a commit is pending is
-ignored.
+fallen in clk_ring. If CONTROL is written while a commit is pending, its
+commit bit is ignored, and run is written.
 
 A commit is taken between commands. Commands already issued keep their
 parameters, and only commands issued after the copy use the new ones. A
@@ -475,8 +479,9 @@ acknowledge. A full load takes 513 frames, or 1,539 clk_ring cycles.
 A word is written to the RAM only if run, as seen in clk_core, is 0 and the
 IFFT holds no symbol other than fillers. Otherwise it is discarded and
 twiddle_collision is set, and TWIDDLE_INDEX still increments. The write path
-is outside the core reset and runs on ungated clk_core, so words sent during a
-core reset are written.
+is outside the core reset and runs on ungated clk_core, so every word that
+clk_core takes while the core is in reset is written, whatever CONTROL.run
+holds.
 
 The request toggle is cleared by ring reset. In release 1.2 a ring reset
 while it is 1 makes clk_core see one more request, which rewrites the held
@@ -598,6 +603,13 @@ and symbols already handed over continue to the output. Setting run again
 restarts the schedule at symbol 0 while the held commands are still in the
 lookahead, so a clean restart needs a core reset.
 
+clk_core may be stopped outside a core reset and outside the span of section
+4.3, and the clk_core, clk_div2 and clk_div4 domains then hold their state.
+While it is stopped, a commit stays pending, a STATUS clear of bits 0 to 7
+and 9 can be lost, and at most one TWIDDLE_DATA write at an odd index may be
+made. A second one returns the request toggle to its old value, and both
+words are lost.
+
 ===========================
 12 Contention and ordering
 ===========================
@@ -620,13 +632,13 @@ address or resource, or states that their order is free.
        port. The reader starts a symbol only after its last word is written,
        and the writer never overwrites a word before its last read.
    * - Twiddle write and IFFT twiddle reads
-     - The write is taken only while run is 0 and no symbol other than a
-       filler is in the IFFT. Otherwise it is discarded and sets
-       twiddle_collision (section 7).
+     - Outside core reset, the write is taken only while run is 0 and no
+       symbol other than a filler is in the IFFT. Otherwise it is discarded
+       and sets twiddle_collision (section 7).
    * - Descriptor register write while a commit is pending
      - The write is discarded and sets write_during_commit.
    * - Commit write while a commit is pending
-     - The write is ignored (section 6).
+     - Its commit bit is ignored, and run is written (section 6).
    * - Commit and symbols in flight
      - Commands already issued keep their parameters.
    * - One CONTROL write that sets both run and commit

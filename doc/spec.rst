@@ -224,11 +224,10 @@ of their pair's gate, so that each gate can stand beside its macro. Without
 GATED, clock_enable and test_enable are unused.
 
 The IFFT's internal word width IFFT_WIDTH (W below) is the only parameter of
-ilheus_ifft. Its legal range is 14 to 16 and its default is 16. It moves the
-cell count more than anything else, and it is set at the first synthesis to
-the value that comes nearest 50,000 cells. The figures in this document are
-given at W = 16 unless the text says otherwise, and no value of W is final
-before that synthesis.
+ilheus_ifft. Its legal range is 14 to 16, and its default is 14, the width
+that is synthesized, laid out and signed off. W moves the cell count more
+than anything else. The figures in this document are given at W = 16 unless
+the text says otherwise.
 
 The IFFT is a radix-2² single-path delay feedback pipeline in decimation in
 time. It takes bit-reversed input and gives natural-order output. Stage s has

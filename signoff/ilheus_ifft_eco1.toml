@@ -138,25 +138,25 @@ from   = ["commit_ack", "commit_req", "filler_started", "filler_started_clear", 
           "sync_error_clear", "tw_req", "twiddle_collision", "twiddle_collision_clear"]
 reason = "level or toggle bits, each held for at least two cycles of the receiving clock"
 
-# Each reset port is released through a two-flop synchronizer in its domain,
-# in both modes. The divider cluster has its own pair at the clk_core root.
+# Each reset port is asserted and released through a two-flop synchronizer in
+# its domain, in both modes. The divider cluster has its own pair at the clk_core root.
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n"]
 to     = ["u_clock_reset.cluster_rst_meta_q", "u_clock_reset.u_core_rst_sync.meta_q"]
-reason = "asynchronous assertion, release synchronized to clk_core"
+reason = "assertion and release both pass two-flop synchronizers in clk_core"
 
 [[crossing]]
 scheme = "reset"
 from   = ["ring_rst_n"]
 to     = ["u_clock_reset.u_ring_rst_sync.meta_q"]
-reason = "asynchronous assertion, release synchronized to clk_ring"
+reason = "assertion and release both pass the two-flop synchronizer in clk_ring"
 
 [[crossing]]
 scheme = "reset"
 from   = ["ul_rst_n"]
 to     = ["u_clock_reset.u_ul_rst_sync.meta_q"]
-reason = "asynchronous assertion, release synchronized to clk_ul"
+reason = "assertion and release both pass the two-flop synchronizer in clk_ul"
 
 # The ring node holds a committed descriptor until the scheduler acknowledges
 # it. The scheduler's shadow registers load it under the clock gate

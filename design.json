@@ -74,6 +74,7 @@
     "top": "ilheus_ifft_tb",
     "files": [
       "tb/clock_order_cells.sv",
+      "tb/twiddle_ram_cells.sv",
       "tb/ilheus_ifft_tb.sv"
     ],
     "inc": [],
@@ -89,9 +90,9 @@
       "+test=random +seed=2",
       "+test=fullscale",
       "+test=errors",
+      "+test=lookahead",
       "+test=reset_core",
       "+test=reset_ring",
-      "+test=reset_ul",
       "+test=reset_all",
       "+test=ring",
       "+test=reset_ul +zero_delay_order"

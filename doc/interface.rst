@@ -180,6 +180,14 @@ The cases are given below.
      - The beats up to tlast are accepted and discarded, and R = A.
      - long_symbol
 
+A packet is compared with all eight entries only when eight commands are
+held. While fewer are held and the scheduler can issue more (CONTROL.run at 1
+and a slot enabled), a packet that equals none of the held commands waits,
+with s_axis_tready low once its first two beats are buffered, until it equals
+an entry or eight are held. This happens after run rises and after a core
+reset, when the lookahead fills at about one command per 25 clk_div4 cycles.
+With run at 0 or no slot enabled, the held commands are the only ones.
+
 A zero symbol is a full symbol of zeros. It keeps its command's slot, symbol
 index, CP length and place in the output order. Which beats restart the flush
 timer is given in the Ilheus-IFFT specification, section 8.

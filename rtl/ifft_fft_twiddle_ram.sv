@@ -15,6 +15,7 @@ module ifft_fft_twiddle_ram #(
   input  logic        run_core,
   input  logic        fft_busy,
   input  logic        tw_req,
+  input  logic        ring_rst,
   input  logic [7:0]  tw_addr,
   input  logic [63:0] tw_data,
   input  logic        collision_clear,
@@ -140,7 +141,31 @@ module ifft_fft_twiddle_ram #(
     request_seen_q <= request_sync;
   end
 
-  assign request = request_sync ^ request_seen_q;
+  // Ring reset mask
+  // Ring reset clears tw_req one clk_ring cycle after ring_rst rises. The
+  // mask follows ring_rst two flops behind the toggle's edge register, so a
+  // toggle made at the edge at which ring_rst rises is still taken, and the
+  // clear and the release are not.
+  logic ring_rst_sync;
+  logic ring_rst_late_q;
+  logic request_mask_q;
+
+  ifft_sync_bit u_ring_rst_sync (
+    .clk (clk),
+    .rst (1'b0),
+    .d   (ring_rst),
+    .q   (ring_rst_sync)
+  );
+
+  always_ff @(posedge clk) begin
+    ring_rst_late_q <= ring_rst_sync;
+  end
+
+  always_ff @(posedge clk) begin
+    request_mask_q <= ring_rst_late_q;
+  end
+
+  assign request = (request_sync ^ request_seen_q) & ~request_mask_q;
   assign accept  = rst | (~run_core & ~fft_busy);
 
   always_ff @(posedge clk) begin

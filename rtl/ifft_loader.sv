@@ -15,6 +15,7 @@ module ifft_loader (
   input  logic [7:0]            s_axis_tuser,
   input  logic                  cmd_valid,
   output logic                  cmd_ready,
+  input  logic                  cmd_more,
   // The scheduler leaves received, zero and filler at 0.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [`CMD_WIDTH-1:0] cmd,
@@ -239,7 +240,10 @@ module ifft_loader (
   assign next_free = half_free[half_q];
 
   // Decisions on the first beat of a packet. A muted head is handed over
-  // before any packet is compared.
+  // before any packet is compared. A packet that matches no held command
+  // waits while the lookahead holds fewer than eight and the scheduler
+  // issues more, and is dropped only against all eight or, once the
+  // scheduler has stopped, against those held.
   always_comb begin
     start_load = 1'b0;
     hand_zero  = 1'b0;
@@ -258,7 +262,7 @@ module ifft_loader (
             drop_start = 1'b1;
           end
         end else if (!match_any) begin
-          drop_start = 1'b1;
+          drop_start = pending_count_q[3] || !cmd_more;
         end else if (match_order[0]) begin
           start_load = next_free;
         end else begin

@@ -334,8 +334,8 @@ module ifft_ring_node (
     end
   end
 
-  // A ring reset with the toggle at 1 is seen by clk_core as one more
-  // request, which writes the held word again at its own address.
+  // Ring reset clears the toggle. The twiddle RAM's request logic masks that
+  // change in clk_core, so it writes nothing.
   always_ff @(posedge clk_ring) begin
     if (ring_rst) begin
       tw_req_q <= 1'b0;

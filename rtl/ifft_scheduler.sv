@@ -18,6 +18,7 @@ module ifft_scheduler (
   output logic                   cmd_valid,
   input  logic                   cmd_ready,
   output logic [`CMD_WIDTH-1:0]  cmd,
+  output logic                   cmd_more,
   output logic [15:0]            flush_timeout
 );
 
@@ -337,5 +338,9 @@ module ifft_scheduler (
   // Gated with run so that no command is taken in the cycle in which run has
   // already fallen and the offer is being withdrawn.
   assign cmd_valid = cmd_valid_q && run_div4;
+
+  // With run set and a slot enabled every search finds a slot, so more
+  // commands follow; with run clear the loader holds the only ones.
+  assign cmd_more = run_div4 && enable_q != '0;
 
 endmodule

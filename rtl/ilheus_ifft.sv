@@ -233,6 +233,7 @@ module ilheus_ifft #(
 
   logic                  cmd_valid;
   logic                  cmd_ready;
+  logic                  cmd_more;
   logic [`CMD_WIDTH-1:0] cmd;
   logic [15:0]           flush_timeout;
 
@@ -247,6 +248,7 @@ module ilheus_ifft #(
     .cmd_valid     (cmd_valid),
     .cmd_ready     (cmd_ready),
     .cmd           (cmd),
+    .cmd_more      (cmd_more),
     .flush_timeout (flush_timeout)
   );
 
@@ -276,6 +278,7 @@ module ilheus_ifft #(
     .cmd_valid            (cmd_valid),
     .cmd_ready            (cmd_ready),
     .cmd                  (cmd),
+    .cmd_more             (cmd_more),
     .wr_en                (wr_en),
     .wr_macro             (wr_macro),
     .wr_addr              (wr_addr),
@@ -364,6 +367,7 @@ module ilheus_ifft #(
     .out_space               (out_space),
     .run_core                (run_core),
     .tw_req                  (tw_req),
+    .ring_rst                (ring_rst),
     .tw_addr                 (tw_addr),
     .tw_data                 (tw_data),
     .adv_next                (adv_next),

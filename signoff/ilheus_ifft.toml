@@ -140,6 +140,13 @@ from     = ["tw_data", "tw_addr"]
 gated_by = ["tw_req"]
 reason   = "twiddle word held two ring frames after the tw_req toggle that writes it"
 
+# The twiddle request is masked with ring_rst, synchronized into clk_core.
+# ring_rst is held for at least four clk_ring cycles.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["ring_rst"]
+reason = "ring reset level, held for at least four clk_ring cycles"
+
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------

@@ -14,15 +14,16 @@ import sys
 import time
 
 HERE = os.path.dirname(os.path.abspath(__file__))
-REPO = os.path.dirname(os.path.dirname(HERE))
+REPO = os.path.dirname(HERE)
+CELLS = os.path.join(REPO, "tb", "late_sync")
 
 TWIDDLE_BLOCK = "u_fft.u_twiddle_w4096"
 TW_REQ_SYNC = TWIDDLE_BLOCK + ".u_tw_req_sync"
 
-# First-stage flops of the two synchronizers in the ECO netlist
+# First-stage flops of the two synchronizers in the final netlist
 NETLIST_FLOPS = {
     "tw_req":     TW_REQ_SYNC + ".meta_q$_DFF_P_",
-    "ring_reset": "spare_27_dff_0",
+    "ring_reset": TWIDDLE_BLOCK + ".u_ring_rst_sync.meta_q$_DFF_P_",
 }
 
 KIT_CELLS = ("asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
@@ -135,11 +136,11 @@ def build(args, design, work):
     else:
         design_files = [os.path.join(args.rtl, os.path.basename(name)) for name in design["files"]
                         if os.path.basename(name) != "ifft_sync_bit.sv"]
-        design_files += [os.path.join(HERE, "late_sync_bit.sv")] + [os.path.join(stdcell, name) for name in KIT_CELLS]
+        design_files += [os.path.join(CELLS, "late_sync_bit.sv")] + [os.path.join(stdcell, name) for name in KIT_CELLS]
 
     # Of two modules with one name Verilator keeps the first, so the bench's
     # cell models go ahead of the kit's.
-    sources = ([os.path.join(HERE, "late_cells.sv")] + bench + [macro_models(args.root, work, flow_home)]
+    sources = ([os.path.join(CELLS, "late_cells.sv")] + bench + [macro_models(args.root, work, flow_home)]
                + design_files)
     command = (["verilator", "--binary", "--timing", "--timescale", "1ns/1ps"] + WARNINGS
                + ["-DFUNCTIONAL", "-DUNIT_DELAY=", "--x-initial", "unique", "--x-assign", "unique",

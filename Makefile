@@ -250,23 +250,35 @@ check-clocks: $(CLOCK_ODB) | $(REPORTS) $(LOGS)
 	    | tee $(REPORTS)/clock_skew_$(CLOCK_CORNER)_$(CLOCK_MODE).rpt; \
 	  exit $$status
 
-# The check must pass the tree with every limit at 1 ns and fail it with
-# the crossing limit at 10 ps.
-CLOCK_LOOSE := CLOCK_CORE_INSERTION_PS=1000 CLOCK_DIVIDED_INSERTION_PS=1000 CLOCK_SKEW_PS=1000
+# The check must pass the tree at loose limits and fail, at the same limits, a
+# copy with a delay chain ahead of one cur_word_q flop's clock pin, naming that
+# flop in every FAIL line. The chain moves it by 250 ps, against 150 ps here.
+CLOCK_LOOSE    := CLOCK_CORE_INSERTION_PS=1000 CLOCK_DIVIDED_INSERTION_PS=1000 CLOCK_SKEW_PS=1000 \
+                  CLOCK_CROSSING_PS=150
+CLOCK_SELFTEST ?= $(BUILD)/selftest
 
 check-clocks-selftest: $(BUILD)/5_cts.odb
-	@mkdir -p $(BUILD)/selftest
-	@if ! CLOCK_ODB=$(BUILD)/5_cts.odb $(CLOCK_LOOSE) CLOCK_CROSSING_PS=1000 \
-	    $(OPENROAD_RUN) scripts/clock_skew.tcl > $(BUILD)/selftest/clock_skew_loose.log 2>&1; then \
-	  echo "FAIL: clock_skew rejected the tree at 1 ns limits"; exit 1; \
+	@mkdir -p $(CLOCK_SELFTEST)
+	@PLANT_ODB=$(BUILD)/5_cts.odb PLANT_OUT_ODB=$(CLOCK_SELFTEST)/clock_skew_planted.odb \
+	  PLANT_NOTE=$(CLOCK_SELFTEST)/clock_skew_planted.txt \
+	  $(OPENROAD_RUN) scripts/clock_skew_plant.tcl > $(CLOCK_SELFTEST)/clock_skew_plant.log 2>&1 \
+	  || { tail -20 $(CLOCK_SELFTEST)/clock_skew_plant.log; exit 1; }
+	@grep '^Plant:' $(CLOCK_SELFTEST)/clock_skew_plant.log
+	@CLOCK_ODB=$(BUILD)/5_cts.odb $(CLOCK_LOOSE) $(OPENROAD_RUN) scripts/clock_skew.tcl \
+	  > $(CLOCK_SELFTEST)/clock_skew_loose.log 2>&1 \
+	  || { tail -20 $(CLOCK_SELFTEST)/clock_skew_loose.log; echo "FAIL: clock_skew rejected the tree at loose limits"; exit 1; }
+	@if CLOCK_ODB=$(CLOCK_SELFTEST)/clock_skew_planted.odb $(CLOCK_LOOSE) $(OPENROAD_RUN) scripts/clock_skew.tcl \
+	    > $(CLOCK_SELFTEST)/clock_skew_planted.log 2>&1; then \
+	  echo "FAIL: clock_skew passed the planted delay chain"; exit 1; \
 	fi
-	@if CLOCK_ODB=$(BUILD)/5_cts.odb $(CLOCK_LOOSE) CLOCK_CROSSING_PS=10 \
-	    $(OPENROAD_RUN) scripts/clock_skew.tcl > $(BUILD)/selftest/clock_skew_tight.log 2>&1; then \
-	  echo "FAIL: clock_skew passed a 10 ps crossing limit"; exit 1; \
-	else \
-	  grep -E 'FAIL' $(BUILD)/selftest/clock_skew_tight.log; \
-	  echo "PASS: clock_skew passed 1 ns limits and rejected a 10 ps crossing limit"; \
-	fi
+	@register="$$(cat $(CLOCK_SELFTEST)/clock_skew_planted.txt)"; log=$(CLOCK_SELFTEST)/clock_skew_planted.log; \
+	  if grep -q '^clock_skew: FAIL' $$log && grep '^FAIL  clk_core/clk_div' $$log | grep -qF -- "$$register" \
+	      && ! grep '^FAIL' $$log | grep -vqF -- "$$register"; then \
+	    grep '^FAIL' $$log; \
+	    echo "PASS: clock_skew passed the tree at loose limits and rejected the delay chain at $$register"; \
+	  else \
+	    tail -20 $$log; echo "FAIL: clock_skew failed the planted copy, but not on $$register alone"; exit 1; \
+	  fi
 
 # ------------------------------------------------------------------------------
 # Model and sign-off
@@ -297,7 +309,8 @@ signoff-early: $(BUILD)/4_place.odb
 
 ci: | $(LOGS)
 	$(MAKE) signoff-function
-	$(MAKE) eco1-bench eco1-tests
+	$(MAKE) lookahead-tests
+	$(MAKE) late-sync late-sync-selftest ring-reset-stimulus-selftest
 	$(MAKE) sync-train sync-train-selftest
 	$(MAKE) check-model check-model-selftest
 	$(MAKE) place
@@ -311,6 +324,10 @@ include mk/crossing.mk
 
 include mk/sync_train.mk
 
+include mk/ring_reset.mk
+
+include mk/lookahead.mk
+
 include mk/fourstate.mk
 
 include mk/eco.mk
@@ -320,5 +337,3 @@ include mk/finish.mk
 include mk/signoff.mk
 
 include mk/views.mk
-
-include mk/eco1.mk

@@ -254,6 +254,71 @@ proc repair_crossing {} {
   }
 }
 
+# Clock gates of clk_core whose enable comes from divided-clock registers
+# take the enable at their own CLK pin, above the leaf buffers of their
+# registers, so they are the earliest clk_core pins of any crossing (R40 at
+# the clock tree stage: u_cg_word's copies 63.2 ps before their clk_div4
+# sources at SS). A gate over the specification's 60 ps budget takes BUFx4
+# stages ahead of its CLK pin, one at a time and timed after each, until it
+# is within gate_crossing_lead_ps of its latest source. The registers behind
+# it move by the same delay, which also brings them towards their own
+# clk_div4 sources (u_grid.read_select_q).
+set gate_crossing_budget_ps 60.0
+set gate_crossing_lead_ps   40.0
+
+proc gate_crossings {} {
+  set found {}
+  foreach gate [get_cells * -filter "ref_name =~ ICG*"] {
+    set name [get_full_name $gate]
+    if {"clk_core" ni [lmap clock [get_property [get_pins $name/CLK] clocks] {get_name $clock}]} continue
+    set sources {}
+    foreach clock {clk_div2 clk_div4} {
+      set sources [concat $sources [clock_pins_on [get_fanin -to [get_pins $name/ENA] -startpoints_only -flat] $clock]]
+    }
+    if {[llength $sources] == 0} continue
+    set latest [tcl::mathfunc::max {*}[lmap pin $sources {expr {[get_property $pin arrival_max_rise]}}]]
+    lappend found [list $name $latest]
+  }
+  return $found
+}
+
+proc repair_gate_crossing {} {
+  set core_latest 0.0
+  foreach pin [clock_pins_on [all_registers -clock_pins] clk_core] {
+    set value [get_property $pin arrival_max_rise]
+    if {$value ne "" && abs($value) < 1e6 && $value > $core_latest} {
+      set core_latest $value
+    }
+  }
+  set index 0
+  set gates [gate_crossings]
+  puts [format "Gate crossing: %d clk_core gates with divided-clock enables" [llength $gates]]
+  foreach entry $gates {
+    lassign $entry name latest
+    set clock_pin "$name/CLK"
+    set before [get_property [get_pins $clock_pin] arrival_max_rise]
+    if {$latest - $before <= $::gate_crossing_budget_ps} continue
+    set target [expr {min($latest - $::gate_crossing_lead_ps, $core_latest)}]
+    lassign [[odb_inst [get_cells $name]] getLocation] x y
+    set x [expr {$x / double($::dbu)}]
+    set y [expr {$y / double($::dbu)}]
+    set added 0
+    set arrival $before
+    set step_ps $::crossing_step_ps
+    while {$arrival + $step_ps <= $target && $added < $::crossing_buffers_max} {
+      insert_buffer -buffer_cell $::crossing_buffer -load_pins [get_pins $clock_pin] -location [list $x $y] \
+        -buffer_name patch_gate_crossing_$index -net_name patch_gate_crossing_net_$index
+      incr index
+      incr added
+      set now [get_property [get_pins $clock_pin] arrival_max_rise]
+      set step_ps [expr {$now - $arrival}]
+      set arrival $now
+    }
+    puts [format "Gate crossing: %s source %.1f ps, CLK %.1f -> %.1f ps, %d buffers" $name $latest $before $arrival $added]
+    puts $::report [format "gate_crossing %s %.1f %.1f %.1f %d" $name $latest $before $arrival $added]
+  }
+}
+
 if {$step ne "route"} {
   set ::clock_tree_built 1
   set ::env(SDC_FILE) [dict get {func constraints/func.sdc shift constraints/shift.sdc} $mode]
@@ -279,6 +344,7 @@ if {$step ne "route"} {
   global_route -start_incremental
   if {$step eq "crossing"} {
     repair_crossing
+    repair_gate_crossing
   } elseif {$step eq "slew"} {
     repair_slew
   } else {

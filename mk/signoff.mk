@@ -18,6 +18,7 @@ OWN_SELFTEST  ?= $(BUILD)/selftest
 OWN_SUMMARY   ?= build/signoff/own_checks.txt
 SIGNOFF_OUT   ?= build/signoff/full
 SIGNOFF_ARGS  ?=
+SIGNOFF_JOBS  ?= $(THREADS)
 
 SDC_MODES     := constraints/func.sdc constraints/shift.sdc
 CLOCK_CORNERS := slow typical fast
@@ -91,7 +92,7 @@ own-checks:
 # The command exits 0 on SIGNOFF OPEN as well, so the row takes its verdict line.
 own-signoff_run:
 	@mkdir -p $(OWN_WORK)/status
-	@$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(OWN_WORK)/signoff_run.log 2>&1; \
+	@$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(OWN_WORK)/signoff_run.log 2>&1; \
 	  status=$$?; verdict_line="$$(grep '^SIGNOFF ' $(OWN_WORK)/signoff_run.log | tail -1)"; \
 	  case "$$status $$verdict_line" in \
 	    "0 SIGNOFF PASS"*) verdict=PASS ;; \

@@ -74,10 +74,17 @@ endef
 # Sign-off
 # ------------------------------------------------------------------------------
 
+# The clock and shift-hop checks read the run's parasitics, so they follow
+# it. OWN_JOBS runs the others beside the sign-off run.
+OWN_JOBS  ?= 1
+OWN_LATE  := $(CLOCK_RUNS) shift_hops
+OWN_EARLY := $(filter-out $(OWN_LATE),$(OWN_NAMES))
+
 signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.odb
 	@$(MAKE) --no-print-directory views
 	@rm -rf $(OWN_WORK)/status
-	-@$(MAKE) --no-print-directory -j1 -k own-signoff_run $(addprefix own-,$(OWN_NAMES))
+	-@$(MAKE) --no-print-directory -j$(OWN_JOBS) -k own-signoff_run $(addprefix own-,$(OWN_EARLY))
+	-@$(MAKE) --no-print-directory -j$(OWN_JOBS) -k $(addprefix own-,$(OWN_LATE))
 	$(call own_summary,signoff_run $(OWN_NAMES))
 
 # The summary alone, from the rows that checks run one by one have left

@@ -10,11 +10,13 @@ Ilheus-IFFT is hardened as one flat block of 328.428 µm by 218.970 µm in
 ASAP7, and the chip places four instances of it. This document gives what the
 chip must deliver at the block's pins and what the hand-off views contain.
 Ports and their behaviour are specified in the Ilheus-IFFT interface, and
-clocks, resets and sizes in the Ilheus-IFFT specification. Every figure below
-was measured on the layout of run R31, the layout of release 1.2, on
-which sign-off gives SIGNOFF PASS, and is regenerated from any later database
-(section 11). Release 1.3 changes that layout by a metal-only ECO, and
-section 12 gives what changes for the chip.
+clocks, resets and sizes in the Ilheus-IFFT specification. This document
+covers release 1.4, whose layout is built in run R40. The figures of
+sections 1 to 10 were measured on the layout of run R31, the layout of
+release 1.2, on which sign-off gives SIGNOFF PASS. They have not been
+regenerated on release 1.4's layout, and ``make integration-figures
+INTEGRATION_RUN=R40`` would regenerate them (section 11). Section 12 gives
+what differs between the releases for the chip.
 
 =======
 1 Views
@@ -151,7 +153,7 @@ Ilheus-IFFT specification, section 7.3.
    ==========  ==========  =================  ============================================================
    core_rst_n  west, M4    32 clk_core        clk_core running, one sync_in pulse inside the window above
    ring_rst_n  west, M4    4 clk_ring         clk_ring running, ring idle until 3 clk_ring cycles after release,
-                                              and in release 1.3 clk_core running until 4 clk_ring cycles after release
+                                              and clk_core running until 4 clk_ring cycles after release (not in release 1.2)
    ul_rst_n    west, M4    4 clk_ul           clk_ul running
    ==========  ==========  =================  ============================================================
 
@@ -549,9 +551,8 @@ reached the clock tree.
 11 Refreshing the views
 =========================
 
-The views committed in views/ and the figures in sections 1 to 10 come from
-run R31. Once a new final database is made, the views are rebuilt and
-committed as follows:
+The figures in sections 1 to 10 come from run R31. Once a new final database
+is made, the views are rebuilt and committed as follows:
 
 #. ``make views``, which builds every view of section 1.
 #. ``make views-refresh``, which copies the LEF, the four Liberty abstracts
@@ -575,56 +576,80 @@ A build kept elsewhere is named by ``INTEGRATION_BUILD``, with
 The output hold allowance of the abstract check is raised if the new figures
 exceed it.
 
-================
-12 Release 1.3
-================
+============
+12 Releases
+============
 
 Release 1.3 is release 1.2's routed layout changed by ECO 1, a metal-only
 change made with spare cells. In release 1.3 a ring reset no longer
 makes clk_core see one more twiddle request (the Ilheus-IFFT interface,
 section 7). The outline, pins, ports, register fields, port budgets and scan
-chains are those of release 1.2, and the figures of sections 1 to 10, which
-name run R31, are release 1.2's. Release 1.2 remains valid and is still built
-and signed off by ``make signoff``. Release 1.3 is built by ``make eco1`` and
-signed off by ``make signoff-eco1`` with its own configuration,
-signoff/ilheus_ifft_eco1.toml.
+chains of release 1.3 are those of release 1.2, which remains valid.
+Releases 1.2 and 1.3 are built and signed off at commit 075d5d4, release 1.2
+by ``make signoff`` and release 1.3 by ``make eco1`` and ``make
+signoff-eco1`` with its own configuration, signoff/ilheus_ifft_eco1.toml.
+
+Release 1.4 is a new layout, built and signed off by ``make signoff`` with
+signoff/ilheus_ifft.toml. Its RTL holds ECO 1's twiddle request mask as
+ordinary logic, and its loader lets a packet that matches no held command
+wait while the lookahead fills (the Ilheus-IFFT interface, section 2.3).
+Releases 1.2 and 1.3 drop such a packet, so right after run rises or a core
+reset a packet of lookahead entry 1 to 7 sent at once can be lost. The flow
+is release 1.2's, except that the patch stage also delays the clk_core clock
+gates whose enable comes from clk_div4 registers (Ilheus-IFFT
+specification, section 11.5). The outline, ports, register fields and port
+budgets of release 1.4 are those of release 1.2. Release 1.4 uses no spare
+cell, and its spare report from run R40 gives the scheme of section 10, 850
+spares and 100 tie cells in 50 clusters.
 
 12.1 Rules for the chip
 -----------------------
 
-The rules that differ between the releases are given below, with the sync
-pulse spacing of section 2, which applies to both.
+The rules and the loader behaviour that differ between the releases are
+given below, with the sync pulse spacing of section 2, which applies to all
+three.
 
 .. list-table:: Integration rules by release
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 55 15 15 15
 
-   * - Rule
+   * - Rule or behaviour
      - Release 1.2
      - Release 1.3
+     - Release 1.4
    * - Software clears twiddle_collision after a ring reset before it relies
        on the bit (Ilheus-IFFT interface, section 7).
      - required
+     - not needed
      - not needed
    * - clk_core runs from the fall of ring_rst_n until 4 clk_ring cycles
        after it rises (Ilheus-IFFT interface, section 4.3).
      - not needed
      - required
+     - required
    * - Rising edges of sync_in in a core reset are at least 3 clk_core
        cycles apart (Ilheus-IFFT interface, section 8).
      - required
      - required
+     - required
+   * - A packet that matches no held command while fewer than eight are
+       held, with CONTROL.run at 1 and a slot enabled (Ilheus-IFFT
+       interface, section 2.3).
+     - dropped
+     - dropped
+     - waits
 
-A chip that may carry parts of either release can follow all three rules,
-since each part accepts the rules of the other.
+A chip that may carry parts of any of the releases can follow all three
+rules, since each part accepts the rules of the others.
 
 12.2 Views
 ----------
 
 Each release has its own committed views, so that the rebuilt check of each
-sign-off configuration holds them equal to the views of its own build. Both
-sets hold the committed files of section 1, and where each set is kept and
-built is given below.
+sign-off configuration holds them equal to the views of its own build. Every
+set holds the committed files of section 1, and where each set is kept and
+built is given below. The targets of releases 1.2 and 1.3 run at commit
+075d5d4, where views/ holds release 1.2's views.
 
 .. table:: Views by release
 
@@ -633,13 +658,15 @@ built is given below.
    =======  ============  =============================  ================================================  =============================
    1.2      views/        build/ilheus_ifft/views/       ``make views``, ``make views-refresh``            signoff/ilheus_ifft.toml
    1.3      views/eco1/   build/ilheus_ifft_eco1/views/  ``make views-eco1``, ``make views-refresh-eco1``  signoff/ilheus_ifft_eco1.toml
+   1.4      views/        build/ilheus_ifft/views/       ``make views``, ``make views-refresh``            signoff/ilheus_ifft.toml
    =======  ============  =============================  ================================================  =============================
 
-The steps of section 11 apply to release 1.3 with its own targets, and
-``make signoff-eco1`` holds views/eco1/ against the views just built.
+The steps of section 11 apply to release 1.4 as written, and to release 1.3
+at commit 075d5d4 with its own targets, where ``make signoff-eco1`` holds
+views/eco1/ against the views just built.
 
-12.3 Spare cells used
----------------------
+12.3 Spare cells used by ECO 1
+------------------------------
 
 ECO 1 takes the six spare cells below, in clusters 18 and 27, and moves their
 inputs off the tie nets. Every cell stays where it stands.
@@ -679,8 +706,8 @@ V1 to V3, and the tap net's old wire, which was removed, also used M5 and
 V4. The masks that change are therefore M1 to M5 and V1 to V4, and M6 to M9
 and V5 to V8 are unchanged.
 
-12.4 Spare cells left
----------------------
+12.4 Spare cells left by ECO 1
+------------------------------
 
 The spares that release 1.3 leaves for later changes are given below.
 

@@ -7,9 +7,11 @@ ilheus_ifft. The data path, its arithmetic, the clocks and the resets are
 specified in the Ilheus-IFFT specification, which this document cites by
 section.
 
-Releases 1.2 and 1.3 have the same ports, registers and port budgets. They
-differ only in how a ring reset acts on the twiddle request (section 7), and
-a statement that applies to one release only names that release.
+This document covers release 1.4. Releases 1.2 and 1.3 have the same ports,
+registers and port budgets. They differ from release 1.4 only in when the
+loader drops a packet (section 2.3) and, in release 1.2, in how a ring reset
+acts on the twiddle request (section 7). A statement that applies to some
+releases only names them.
 
 ========
 1 Ports
@@ -187,6 +189,9 @@ with s_axis_tready low once its first two beats are buffered, until it equals
 an entry or eight are held. This happens after run rises and after a core
 reset, when the lookahead fills at about one command per 25 clk_div4 cycles.
 With run at 0 or no slot enabled, the held commands are the only ones.
+Releases 1.2 and 1.3 decide the drop against the commands held at the
+packet's first beat, however few, so a packet of lookahead entry 1 to 7 sent
+at once after run rises or a core reset can be dropped.
 
 A zero symbol is a full symbol of zeros. It keeps its command's slot, symbol
 index, CP length and place in the output order. Which beats restart the flush
@@ -282,12 +287,11 @@ clk_ring cycles after it rises. A node in reset drops words, and a node that
 is waiting for its idle cycle passes a frame on without decrementing its hop
 count, so a frame addressed beyond that node would be taken one node too far.
 
-In release 1.3, clk_core must also run from the fall of ring_rst_n until 4
-clk_ring cycles after it rises. The twiddle request logic samples the ring
-reset in clk_core (section 7), and its mask falls within 4 clk_ring cycles
-of the rise. If clk_core stops before then, the mask can stay high, and a
-twiddle write made before clk_core restarts would be lost. Release 1.2 has no
-such rule.
+clk_core must also run from the fall of ring_rst_n until 4 clk_ring cycles
+after it rises. The twiddle request logic samples the ring reset in clk_core
+(section 7), and its mask falls within 4 clk_ring cycles of the rise. If
+clk_core stops before then, the mask can stay high, and a twiddle write made
+before clk_core restarts would be lost. Release 1.2 has no such rule.
 
 ============
 5 Registers
@@ -491,23 +495,23 @@ is outside the core reset and runs on ungated clk_core, so every word that
 clk_core takes while the core is in reset is written, whatever CONTROL.run
 holds.
 
-The request toggle is cleared by ring reset. In release 1.2 a ring reset
-while it is 1 makes clk_core see one more request, which rewrites the held
-word with the value it already holds, or sets twiddle_collision if run is
-still set in clk_core or a symbol is inside the IFFT (Ilheus-IFFT
-specification, section 7.2). After a ring reset, software must therefore
-clear twiddle_collision before it relies on that bit.
+The request toggle is cleared by ring reset, and the request logic in clk_core
+masks the change that this makes to the toggle. A ring reset writes no twiddle
+word and sets no STATUS bit, and software needs no clear after it. Every
+TWIDDLE_DATA write is still acted on exactly once, including one whose data
+word the node takes at the clk_ring edge at which its ring reset takes effect
+(the second edge after ring_rst_n falls, or the third). The mask samples the
+ring reset in clk_core, which is why clk_core must run through every ring
+reset (section 4.3). A ring reset made while clk_core is stopped is not seen
+by the mask, and when clk_core restarts, the request synchronizer takes the
+cleared toggle as a request, as in release 1.2.
 
-In release 1.3 the request logic in clk_core masks the change that a ring
-reset makes to the toggle. A ring reset writes no twiddle word and sets no
-STATUS bit, and software needs no clear after it. Every TWIDDLE_DATA write is
-still acted on exactly once, including one whose data word the node takes at
-the clk_ring edge at which its ring reset takes effect (the second edge after
-ring_rst_n falls, or the third). The mask samples the ring reset in clk_core,
-which is why clk_core must run through every ring reset (section 4.3). A ring
-reset made while clk_core is stopped is not seen by the mask, and when
-clk_core restarts, the request synchronizer takes the cleared toggle as a
-request, as in release 1.2.
+Release 1.2 has no mask. There a ring reset while the toggle is 1 makes
+clk_core see one more request, which rewrites the held word with the value
+it already holds, or sets twiddle_collision if run is still set in clk_core
+or a symbol is inside the IFFT (Ilheus-IFFT specification, section 7.2).
+After a ring reset, software must therefore clear twiddle_collision before
+it relies on that bit.
 
 ==============
 8 Sync input
@@ -672,15 +676,15 @@ address or resource, or states that their order is free.
        Symbols already issued continue. A commit in progress leaves the
        shadows holding either the old or the new set whole.
    * - Ring reset while the twiddle request toggle is 1
-     - In release 1.2 clk_core sees one more request, and the held word is
-       written again or twiddle_collision is set. In release 1.3 nothing is
-       written and no STATUS bit is set, provided clk_core runs through the
-       reset (section 7).
+     - Nothing is written and no STATUS bit is set, provided clk_core runs
+       through the reset (section 7). In release 1.2 clk_core sees one more
+       request, and the held word is written again or twiddle_collision is
+       set.
    * - Ring reset that falls during a TWIDDLE_DATA frame
      - A data word that the node takes up to the clk_ring edge at which the
-       ring reset takes effect counts as a write, and in release 1.3 its word
-       is written or refused once, as section 7 says. A later data word is
-       not decoded. Either way, TWIDDLE_INDEX returns to 0.
+       ring reset takes effect counts as a write, and except in release 1.2
+       its word is written or refused once, as section 7 says. A later data
+       word is not decoded. Either way, TWIDDLE_INDEX returns to 0.
    * - Uplink reset, and the other resets during uplink traffic
      - The uplink and the other domains do not affect one another.
    * - s_axis beat transferred after core_rst_n falls but before the

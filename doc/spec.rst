@@ -8,9 +8,15 @@ streams of an 8T8R radio unit. Four copies sit on the chip. It is built in
 ASAP7 at 1.0625 GHz with about 50,000 cells and 22 SRAM macros. What is seen at
 the ports and registers is specified in the Ilheus-IFFT interface document.
 
-This document covers releases 1.2 and 1.3. Release 1.3 changes the twiddle
-request's response to a ring reset (section 7.2) by a metal-only change that
-uses spare cells of release 1.2's layout. Everything else is common to both.
+This document covers release 1.4. Releases 1.2 and 1.3 differ from it in two
+behaviours. Release 1.2 has no twiddle request mask (section 7.2), so a ring
+reset can make clk_core see one more twiddle request. Release 1.3 adds the
+mask to release 1.2's layout by a metal-only change. In releases 1.2 and 1.3
+the loader drops a packet that matches none of the commands it holds,
+however few are held, so a packet sent at once after run rises or a core
+reset can be dropped (Ilheus-IFFT interface, section 2.3). Release 1.4 holds
+the mask and lets such a packet wait. The ports, registers and function are
+otherwise the same in all three releases.
 
 ==========
 1 Function
@@ -638,7 +644,7 @@ stable until the receiver has taken it.
    commit request      clk_ring            clk_div4            four-phase handshake
    commit acknowledge  clk_div4            clk_ring            four-phase handshake
    twiddle request     clk_ring            clk_core            toggle, with 72 held data bits
-   ring_rst, 1.3 only  clk_ring            clk_core            level, held at least 4 clk_ring cycles
+   ring_rst, not 1.2   clk_ring            clk_core            level, held at least 4 clk_ring cycles
    status bits 1 to 7  clk_core, clk_div4  clk_ring            sticky levels
    status bit 9        clk_div4            clk_ring            sticky level
    sync_error          root cluster        clk_ring            sticky level
@@ -646,9 +652,9 @@ stable until the receiver has taken it.
    reset ports         asynchronous        each domain         two-flop synchronizer
    ==================  ==================  ==================  ===========================================
 
-ring_rst is the output of the ring reset synchronizer in u_clock_reset. In
-release 1.3 it also enters the twiddle request logic in clk_core, through an
-ifft_sync_bit of its own (section 7.2).
+ring_rst is the output of the ring reset synchronizer in u_clock_reset. It
+also enters the twiddle request logic in clk_core, through an ifft_sync_bit
+of its own (section 7.2). Release 1.2 has no such crossing.
 
 6.5 Modes
 ---------
@@ -743,15 +749,10 @@ reset, a ring reset in any cycle of a commit leaves the shadows holding either
 the old or the new set whole. The commit stays pending until the synchronized
 acknowledge has fallen, because that synchronizer is not reset.
 
-In release 1.2, a ring reset that clears tw_req while it is 1 is a toggle,
-so clk_core sees one more twiddle request. The held word is written again
-with the value it already has, or, if run is still set in clk_core or a
-symbol is inside the IFFT, it is refused and sets twiddle_collision. The
-Ilheus-IFFT interface, section 7, gives the rule for software.
-
-In release 1.3 the twiddle RAM's request logic (ifft_fft_twiddle_ram) masks
-that change. ring_rst passes a two-flop synchronizer, u_ring_rst_sync, and
-two more flip-flops, ring_rst_late_q and request_mask_q. The request, the XOR
+A ring reset that clears tw_req while it is 1 is a toggle, and the twiddle
+RAM's request logic (ifft_fft_twiddle_ram) masks that change. ring_rst passes
+a two-flop synchronizer, u_ring_rst_sync, and two more flip-flops,
+ring_rst_late_q and request_mask_q. The request, the XOR
 of the tw_req synchronizer's output and its edge register request_seen_q, is
 taken only while request_mask_q is 0. Like the rest of the request logic,
 these flip-flops run on ungated clk_core outside core reset. A ring reset
@@ -767,7 +768,7 @@ resolves at the first clk_core edge after the clk_ring edge or one edge
 late. tw_req passes two flip-flops before it forms the request, and ring_rst
 passes four before it forms the mask, which gives the timing below.
 
-.. table:: Twiddle request against a ring reset, release 1.3
+.. table:: Twiddle request against a ring reset
 
    ===============================================================  ===============================
    Event                                                            clk_core edge
@@ -790,7 +791,13 @@ high for 4 or 5 clk_core cycles, and the ring is idle until 3 clk_ring
 cycles after ring_rst_n rises (Ilheus-IFFT interface, section 4.3), so no
 write toggle falls in that window. The mask sees ring_rst only while
 clk_core runs, which gives the rule of section 7.3 that clk_core runs through
-every ring reset in release 1.3.
+every ring reset.
+
+Release 1.2 has no mask, so there clk_core sees the clear as one more twiddle
+request. The held word is written again with the value it already has, or,
+if run is still set in clk_core or a symbol is inside the IFFT, it is
+refused and sets twiddle_collision. The Ilheus-IFFT interface, section 7,
+gives the rule for software.
 
 7.3 Minimum lengths
 -------------------
@@ -855,8 +862,8 @@ and one for the clear, which gives the minimum lengths below.
    Reset       Minimum             Also required
    ==========  ==================  ==========================================================================
    core_rst_n  32 clk_core cycles  clk_core running, one sync_in pulse, pulse spacing (interface, section 8)
-   ring_rst_n  4 clk_ring cycles   clk_ring running, and in release 1.3 clk_core running until 4 clk_ring
-                                   cycles after the release (interface, section 4.3)
+   ring_rst_n  4 clk_ring cycles   clk_ring running, and clk_core running until 4 clk_ring cycles after
+                                   the release, which release 1.2 does not need (interface, section 4.3)
    ul_rst_n    4 clk_ul cycles     clk_ul running
    ==========  ==================  ==========================================================================
 
@@ -1222,6 +1229,16 @@ cells are routed again. On run R31 the step added five stages (the SRAMs
 at 277 to 282 ps) and left the three at 295 to 299 ps as they were, and
 the grid crossing read 50.0 ps in func and 44.9 ps in shift at SS on
 sign-off's parasitics, and at most 30.3 ps at TT and FF.
+
+The same step delays the clk_core clock gates whose enable comes from
+clk_div4 registers (the four copies of u_grid.u_cg_word). Such a gate takes
+the enable at its own CLK pin, above the leaf buffers of its registers, so
+it is the earliest clk_core pin of its crossing. A gate whose CLK pin reads
+more than the 60 ps budget before its latest clk_div4 source at SS takes
+BUFx4 stages ahead of that pin, one at a time and timed after each, until it
+is within 40 ps. The own clock check judges the crossing skew at every
+register pair between clk_core and the divided clocks, in both directions,
+against the 80 ps limit.
 
 11.6 Path budgets
 -----------------

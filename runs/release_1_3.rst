@@ -16,7 +16,7 @@ registers and timing budgets are those of release 1.2, and so is the sync
 pulse spacing rule of the interface, section 8, which applies to both
 releases (run R36).
 
-The frozen design's RTL, flow scripts, views/ and
+At commit 075d5d4 the frozen design's RTL, flow scripts, views/ and
 signoff/ilheus_ifft.toml are those of release 1.2, so ``make signoff`` still
 builds and signs off release 1.2. ``make eco1`` applies eco/eco1/rtl.patch and
 eco/eco1/tb.patch to a copy of the sources, synthesises the patched RTL for

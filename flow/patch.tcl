@@ -200,6 +200,41 @@ proc crossing_figures {} {
     [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
 }
 
+# Latest clk_core register clock pin
+proc core_latest_arrival {} {
+  set latest 0.0
+  foreach pin [clock_pins_on [all_registers -clock_pins] clk_core] {
+    set value [get_property $pin arrival_max_rise]
+    if {$value ne "" && abs($value) < 1e6 && $value > $latest} {
+      set latest $value
+    }
+  }
+  return $latest
+}
+
+# BUFx4 stages ahead of load_pins, placed at the cell and timed after each,
+# while the arrival at pin plus the last step stays within target. Returns
+# the arrival and the number of stages.
+set delay_count [dict create]
+
+proc delay_clock {load_pins cell pin arrival target prefix} {
+  lassign [[odb_inst $cell] getLocation] x y
+  set location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+  set added 0
+  set step_ps $::crossing_step_ps
+  while {$arrival + $step_ps <= $target && $added < $::crossing_buffers_max} {
+    set index [expr {[dict exists $::delay_count $prefix] ? [dict get $::delay_count $prefix] : 0}]
+    dict set ::delay_count $prefix [expr {$index + 1}]
+    insert_buffer -buffer_cell $::crossing_buffer -load_pins $load_pins -location $location \
+      -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
+    incr added
+    set now [get_property [get_pins $pin] arrival_max_rise]
+    set step_ps [expr {$now - $arrival}]
+    set arrival $now
+  }
+  return [list $arrival $added]
+}
+
 # Each grid SRAM's clock pin is driven by a macro buffer of its own
 # (clkbuf_macro_*, a BUFx24 behind the tree's BUFx4 delay cells). A BUFx2
 # on the SRAM pin itself, about 25 fF with its wire, gave 100 ps at SS, so
@@ -209,17 +244,10 @@ proc crossing_figures {} {
 # each to a row beside the macro buffer.
 proc repair_crossing {} {
   lassign [grid_crossing] clock_pins driver_arrivals
-  set core_latest 0.0
-  foreach pin [clock_pins_on [all_registers -clock_pins] clk_core] {
-    set value [get_property $pin arrival_max_rise]
-    if {$value ne "" && abs($value) < 1e6 && $value > $core_latest} {
-      set core_latest $value
-    }
-  }
+  set core_latest [core_latest_arrival]
   set target [expr {min([mean_of $driver_arrivals] - $::crossing_lead_ps, $core_latest)}]
   puts [format "Crossing: drivers' mean %.1f ps, clk_core latest %.1f ps, target %.1f ps" \
     [mean_of $driver_arrivals] $core_latest $target]
-  set index 0
   foreach pin $clock_pins {
     set name [get_full_name $pin]
     set before [get_property $pin arrival_max_rise]
@@ -234,21 +262,7 @@ proc repair_crossing {} {
       exit 1
     }
     set load [get_pins -of_objects $driver_inst -filter "direction == input"]
-    lassign [[odb_inst $driver_inst] getLocation] x y
-    set x [expr {$x / double($::dbu)}]
-    set y [expr {$y / double($::dbu)}]
-    set added 0
-    set arrival $before
-    set step_ps $::crossing_step_ps
-    while {$arrival + $step_ps <= $target && $added < $::crossing_buffers_max} {
-      insert_buffer -buffer_cell $::crossing_buffer -load_pins $load -location [list $x $y] \
-        -buffer_name patch_crossing_$index -net_name patch_crossing_net_$index
-      incr index
-      incr added
-      set now [get_property [get_pins $name] arrival_max_rise]
-      set step_ps [expr {$now - $arrival}]
-      set arrival $now
-    }
+    lassign [delay_clock $load $driver_inst $name $before $target patch_crossing] arrival added
     puts [format "Crossing: %s behind %s %.1f -> %.1f ps, %d buffers" $name [get_full_name $driver_inst] $before $arrival $added]
     puts $::report [format "crossing_pin %s %.1f %.1f %d" $name $before $arrival $added]
   }
@@ -283,14 +297,7 @@ proc gate_crossings {} {
 }
 
 proc repair_gate_crossing {} {
-  set core_latest 0.0
-  foreach pin [clock_pins_on [all_registers -clock_pins] clk_core] {
-    set value [get_property $pin arrival_max_rise]
-    if {$value ne "" && abs($value) < 1e6 && $value > $core_latest} {
-      set core_latest $value
-    }
-  }
-  set index 0
+  set core_latest [core_latest_arrival]
   set gates [gate_crossings]
   puts [format "Gate crossing: %d clk_core gates with divided-clock enables" [llength $gates]]
   foreach entry $gates {
@@ -299,21 +306,8 @@ proc repair_gate_crossing {} {
     set before [get_property [get_pins $clock_pin] arrival_max_rise]
     if {$latest - $before <= $::gate_crossing_budget_ps} continue
     set target [expr {min($latest - $::gate_crossing_lead_ps, $core_latest)}]
-    lassign [[odb_inst [get_cells $name]] getLocation] x y
-    set x [expr {$x / double($::dbu)}]
-    set y [expr {$y / double($::dbu)}]
-    set added 0
-    set arrival $before
-    set step_ps $::crossing_step_ps
-    while {$arrival + $step_ps <= $target && $added < $::crossing_buffers_max} {
-      insert_buffer -buffer_cell $::crossing_buffer -load_pins [get_pins $clock_pin] -location [list $x $y] \
-        -buffer_name patch_gate_crossing_$index -net_name patch_gate_crossing_net_$index
-      incr index
-      incr added
-      set now [get_property [get_pins $clock_pin] arrival_max_rise]
-      set step_ps [expr {$now - $arrival}]
-      set arrival $now
-    }
+    lassign [delay_clock [get_pins $clock_pin] [get_cells $name] $clock_pin $before $target patch_gate_crossing] \
+      arrival added
     puts [format "Gate crossing: %s source %.1f ps, CLK %.1f -> %.1f ps, %d buffers" $name $latest $before $arrival $added]
     puts $::report [format "gate_crossing %s %.1f %.1f %.1f %d" $name $latest $before $arrival $added]
   }

@@ -38,9 +38,14 @@ if {![dict exists $steps $step]} {
 lassign [dict get $steps $step] input output mode
 
 # The margin at FF. Only the touched nets get new wires, so the other
-# paths keep their slack; the first ECO, which routes every net again,
-# needs 15 ps (flow/eco.tcl). Slew is repaired to 10% under the limit.
-set hold_margin 5.0
+# paths keep their slack. The nets of the buffers that the crossing and
+# slew steps add have no wire until the route step, so the hold steps read
+# them without wire: on R40's first build hold at FF read +5.2 ps in func and +8.4 ps in
+# shift after the hold steps at a margin of 5 ps, and -1.7 and +1.1 ps on
+# the extraction of the routed result (the path itself was not read). The
+# margin is therefore 15 ps, that of the first ECO (flow/eco.tcl), which
+# covers twice that loss. Slew is repaired to 10% under the limit.
+set hold_margin 15.0
 set slew_margin 10
 
 # The grid SRAMs' clock pins are delayed towards this much under the mean

@@ -95,7 +95,7 @@ $(BUILD)/6_vt.odb: $(BUILD)/6_vt.stamp | $(REPORTS) $(LOGS)
 # After the swaps, the grid SRAMs' clock pins are delayed towards their
 # clk_div4 drivers' arrival at SS (DR-34), slew at SS is repaired to 10%
 # under the limit, and hold
-# at FF in func and in shift again with a margin of 5 ps, each step on
+# at FF in func and in shift again with a margin of 15 ps, each step on
 # flow/eco.tcl's extraction of its input, and only the nets on the cells that
 # the steps add are routed again (see flow/patch.tcl). Its extraction,
 # 6_patch.spef, is the one that the views use; the result is timed at SS and

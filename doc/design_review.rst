@@ -14,7 +14,9 @@ came from sign-off's drc check on run R27, DR-32 to DR-35 from a review of
 the clocking paragraphs and budgets of release 1.2, read by one reviewer,
 and DR-36 from the mutant tests of run R28. DR-37 to DR-44 come from a
 review of ECO 1, the metal-only change of release 1.3, which read the intended
-change and the documents in two passes before the change was built. Every fix
+change and the documents in two passes before the change was built. DR-45
+and DR-46 come from a reading of release 1.3 against the interface's packet
+matching rule and the requirements' crossing skew target. Every fix
 below is part of the Ilheus-IFFT specification and interface. The status of a
 row names the run that passed it, or stays planned until the run that covers
 it has a result.
@@ -552,8 +554,9 @@ The findings, their fixes and the tests that cover them are listed below.
        final database turns a marker into an obstruction of another
        scratch round (R38 record, section 2).
      - sign-off's frozen check (base_layers, layers, nets_rerouted); the
-       comparison and its self-test (``make eco1-compare-selftest``); full
-       timing in sign-off at every mode and corner (R38)
+       comparison and its self-test (``make eco1-compare-selftest`` at
+       commit 075d5d4); full timing in sign-off at every mode and corner
+       (R38)
      - passed (R38): frozen 13 of 13, 12 nets rerouted, every one changed,
        routing 6 of 6, SIGNOFF PASS
    * - DR-38
@@ -582,8 +585,8 @@ The findings, their fixes and the tests that cover them are listed below.
        when clk_core restarts the request synchronizer takes the reset's
        clear of tw_req as a request.
      - low
-     - In release 1.3 clk_core must run through every ring reset, with the
-       reason given (interface, section 4.3), and the specification's table
+     - From release 1.3 on clk_core must run through every ring reset, with
+       the reason given (interface, section 4.3), and the specification's table
        of minimum reset lengths names the rule (specification, section
        7.3).
      - the testbench's stimulus check, which must fail on a planted stop of
@@ -615,7 +618,7 @@ The findings, their fixes and the tests that cover them are listed below.
      - low
      - Release 1.3's views are committed in views/eco1/, which the ECO's
        configuration names in its [[rebuilt]] entries, and views/ keeps
-       release 1.2's.
+       release 1.2's at commit 075d5d4.
      - sign-off's rebuilt check in both configurations
      - passed: 6 of 6 in each (R33 for release 1.2, R38 for release 1.3)
    * - DR-42
@@ -654,6 +657,38 @@ The findings, their fixes and the tests that cover them are listed below.
        the configuration.
      - sign-off's lock check in the ECO's configuration (R38)
      - passed (R38): lock 1 of 1
+   * - DR-45
+     - After run rose or a core reset, the loader compared a packet with the
+       commands already held, however few, and dropped it when none
+       matched. The scheduler issues about one command per 25 clk_div4
+       cycles, so the packet of lookahead entry 1 to 7, sent at once, was
+       dropped against command 0, and its command left as a zero symbol.
+     - high
+     - The scheduler gives cmd_more (CONTROL.run at 1 and a slot enabled),
+       and while it is high a packet that matches no held command waits
+       until it matches or eight commands are held (interface, section
+       2.3).
+     - test=lookahead, 11 cases; ``make lookahead-tests`` (R39), and
+       ``make lookahead-width16`` at IFFT_WIDTH 16 (R40)
+     - passed (R39, and at IFFT_WIDTH 16 in R40): release 1.3's loader
+       fails all 9 entry cases, and the mended one passes the 11
+   * - DR-46
+     - The own clock check measured crossing skew at the grid SRAMs and in
+       the serializer only. The other registers that exchange data between
+       clk_core and clk_div4 (section 5.1) were not measured, and on
+       release 1.2's arrivals a pair up to 82.9 ps apart was possible.
+     - medium
+     - scripts/clock_skew.tcl finds every clk_core register, clock-gate
+       enable or SRAM pin whose fan-in holds a divided-clock register, and
+       every divided-clock endpoint fed by a clk_core register, and judges
+       each pair against 80 ps (budget 60 ps).
+     - own check clock_skew at SS, TT and FF in both modes on sign-off's
+       parasitics; ``make check-clocks-selftest`` (R40)
+     - passed (R40): every pair within 80 ps and the 60 ps budget at SS,
+       TT and FF in both modes, worst 56.9 ps at SS in func, 23 of 23
+       named crossings found; the check fails a planted delay chain. On
+       the same run clk_core's own skew at SS, 82.3 ps, misses its 80 ps
+       limit (signoff/pending).
 
 =============
 2 Bench runs
@@ -704,8 +739,8 @@ The weaknesses and gaps that remain after the bench run are listed below.
        run is set or a symbol is inside the IFFT, twiddle_collision is set
        with no real collision.
      - Software clears twiddle_collision after a ring reset before it
-       relies on it (Ilheus-IFFT interface, section 7). Removed in release
-       1.3, where clk_core masks the clear (DR-38) as long as clk_core runs
+       relies on it (Ilheus-IFFT interface, section 7). Removed from release
+       1.3 on, where clk_core masks the clear (DR-38) as long as clk_core runs
        through the ring reset (DR-39).
    * - Sync pulse early in a core reset while beats leave on m_axis
      - A pulse can load the divider before div2_rst asserts, while beats

@@ -590,7 +590,8 @@ by ``make signoff`` and release 1.3 by ``make eco1`` and ``make
 signoff-eco1`` with its own configuration, signoff/ilheus_ifft_eco1.toml.
 
 Release 1.4 is a new layout, built and signed off by ``make signoff`` with
-signoff/ilheus_ifft.toml. Its RTL holds ECO 1's twiddle request mask as
+signoff/ilheus_ifft.toml. Its first build, run R40, is not yet signed off:
+hold, one clock pin's slew and clk_core's skew stand open (R40 record). Its RTL holds ECO 1's twiddle request mask as
 ordinary logic, and its loader lets a packet that matches no held command
 wait while the lookahead fills (the Ilheus-IFFT interface, section 2.3).
 Releases 1.2 and 1.3 drop such a packet, so right after run rises or a core

@@ -480,3 +480,30 @@ has no figure. A dash means the stage was not reached.
      - 96,230 (sign-off)
      - 55.5% (13,508.7 µm², sign-off)
      - r38_eco1_build.rst
+   * - R39
+     - 0658680
+     - loader wait while the lookahead fills: test=lookahead, 11 cases,
+       fails release 1.3's loader in all 9 entry cases and passes the
+       mended one; bench 17 of 17, mutants 29 of 30 and 19 of 20
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r39_lookahead_fill.rst
+   * - R40
+     - 8e2ebc8 (flow), 0658680 (RTL)
+     - release 1.4 from an empty build folder through sign-off: SIGNOFF
+       FAIL (27 passed; hold at FF -1.7 ps on one scan hop, clock slew at
+       TT 60.8 ps on one pin); every crossing pair within 56.9 ps; clk_core
+       skew 82.3 ps at SS
+     - +6.5 (sign-off, SS, func)
+     - 0
+     - -1.7 func, +1.1 shift at FF (sign-off)
+     - 0
+     - 0 after the patch stage's routing; drc 0
+     - 96,644 (final layout, logic cells)
+     - 55.2% (13,331 µm², sign-off)
+     - r40_release_1_4_build.rst

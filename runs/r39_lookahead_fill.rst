@@ -95,7 +95,8 @@ caught 29 of 30 and 19 of 20 with the survivors of release 1.2 (3 and 94).
 =============
 
 * The bench runs at IFFT_WIDTH 14 only. The generator can write cases at 16,
-  and none was run.
+  and none was run here; run R40 ran them at 16 with ``make
+  lookahead-width16`` (R40 record, section 6).
 * The test does not look at s_axis_tready while a packet waits, and no case
   has run set with no slot enabled.
 * The reset and stopped cases allow 1,000 clk_div4 cycles for eight commands

@@ -15,20 +15,69 @@ level, `ilheus_ifft`, in ASAP7 at 1.0625 GHz with 22 SRAM macros and five
 clocks, and is taken from SystemVerilog to GDS by the project's own Yosys and
 OpenROAD scripts.
 
-<img src="doc/figures/routed.png" alt="Routed layout of run R31" width="480">
+<img src="doc/figures/routed_r40.png" alt="Routed layout of run R40" width="480">
 
 ## 1 Targets and results
 
-The table gives each target against its latest figure, with the run and
-commit that measured it. Run R31 is the layout of release 1.2: the stages
+Release 1.4 is the layout of run R40, built from the RTL by `make signoff`
+from an empty build folder (section 1.1). Releases 1.2 and 1.3 were signed
+off before it and are built at commit 075d5d4 (section 1.2). Timing figures
+rest on the typical-only fakeram views, which the constraints derate by
+10%, so every figure from the clock tree on is an estimate for the SRAM
+paths.
+
+### 1.1 Release 1.4
+
+Release 1.4 is not signed off. Run R40 built it from an empty build folder
+with the flow of 8e2ebc8 (`make signoff THREADS=8 SIGNOFF_JOBS=12
+OWN_JOBS=3 SIGNOFF_ARGS=--record`), and its sign-off run gave SIGNOFF FAIL
+on one hold path and one clock pin's slew; those misses and clk_core's skew
+stand in signoff/pending ([R40 record](runs/r40_release_1_4_build.rst)).
+
+| Target | Specification | Measured | Run | Commit |
+|---|---|---|---|---|
+| IFFT input rate, workload (bench_ifft_msps) | at least 918 Msps | 987.2 Msps | sign-off run, R40 | 8e2ebc8 |
+| Mixed sizes rate (bench_mixed_msps) | recorded | 982.9 Msps | sign-off run, R40 | 8e2ebc8 |
+| Testbench runs | all pass | 17 of 17 items (12 runs, test=lookahead among them) | sign-off run, R40 | 8e2ebc8 |
+| Packet of lookahead entry 1 to 7 sent at once after run or a core reset | loads its entry (interface, section 2.3) | test=lookahead: release 1.3's loader fails all 9 entry cases, the current one passes all 11 cases, at IFFT_WIDTH 14 (CI) and 16 | `make lookahead-tests`, R39; `make lookahead-width16`, R40 | 0658680; 7b676db |
+| Mutants, all modules | at least 26 of 30 | 29 of 30 (survivor 3, section 2) | sign-off run, R40 | 8e2ebc8 |
+| Mutants, control logic | at least 14 of 20 | 19 of 20 (survivor 94, proved equivalent in R34) | sign-off run, R40 | 8e2ebc8 |
+| Line and branch coverage | at least 90% | 98.7% / 98.1% | sign-off run, R40 | 8e2ebc8 |
+| RTL against the layout (rtl, equiv, gatesim) | passes | passes on the final layout, gatesim 24 of 24 | sign-off run, R40 | 8e2ebc8 |
+| Cells at synthesis | about 50,000 | 84,811 in the flow, 84,789 in sign-off's synthesis, at IFFT_WIDTH 14 | `make synth`, sign-off run, R40 | 8e2ebc8 |
+| Spare cells | about 1% of the cells | 850 spares in 50 clusters and 100 tie cells; of the 100 spare flip-flops 22 on clk_core leaf nets and 78 with the clock pin tied low | `make signoff` (place and cts stages), R40 | 8e2ebc8 |
+| Outline (die_area_um2) | 71,900 to 71,930 µm² | 71,915.9 µm², 328.428 x 218.970 µm | sign-off run, R40 | 8e2ebc8 |
+| Starting utilization | 52% | 51.57% (55.2% placed after fill's count of logic, taps and macros) | own check floorplan, final stage, R40 | 8e2ebc8 |
+| Aspect ratio | 1.5:1, wide east-west | 1.500 | own check floorplan, R40 | 8e2ebc8 |
+| Setup at placement, SS, ideal clocks | WNS no worse than -47 ps | -0.9 ps | `make signoff` (place stage), R40 | 8e2ebc8 |
+| Scan chains | 16, by clock group | 16, flush of the final netlist passes | own check scan_flush, R40 | 8e2ebc8 |
+| Global route | no overflow, timing nearly met | 0 overflow, -1.7 ps at SS after repair | `make signoff` (grt stage), R40 | 8e2ebc8 |
+| Detailed routing | no violation | 0 after 25 passes; 0 after the eco stage's routing of every net (23 passes) and the patch stage's routing of the touched nets (6 passes, after one DRT-1231 stop) | `make signoff` (route, eco, patch stages), R40 | 8e2ebc8 |
+| Layout rules (drc) | no marker outside the rules that stock blocks break | 0 | sign-off run, R40 | 8e2ebc8 |
+| clk_core insertion, SS | at most 350 ps | 349.6 ps (latest: u_grid.cur_word_q behind the delayed u_cg_word) | own check clock_skew on sign-off's parasitics, R40 | 8e2ebc8 |
+| clk_div2 / clk_div4 insertion, SS | at most 420 ps | 327.0 / 331.8 ps func, 321.1 / 327.5 ps shift | own check clock_skew, R40 | 8e2ebc8 |
+| Skew in a domain, SS | at most 80 ps | **missed**: clk_core 82.3 ps (pending row clock_skew_slow_func and _shift); clk_div2 21.0, clk_div4 32.9 ps; TT and FF pass (clk_core 67.0 / 58.2 ps) | own check clock_skew, R40 | 8e2ebc8 |
+| Crossing skew | at most 80 ps (budget 60 ps), every register pair between clk_core and a divided clock | every pair passes at SS, TT and FF in both modes, all 23 named crossings found; worst 56.9 ps at SS func (u_grid.cur_valid_q to u_cg_word.u_cell_region2), 52.6 ps shift, at most 40.9 ps at TT and FF; a planted delay chain fails the check | own check clock_skew, R40; check-clocks-selftest commands, R40 | 8e2ebc8 |
+| Setup, sign-off | not negative | +6.5 ps at SS in func, +653.4 ps in shift; every mode and corner passes | sign-off run, R40 | 8e2ebc8 |
+| Hold, sign-off | not negative | **missed**: -1.7 ps at FF in func on one scan hop (u_grid.wr_addr[6] to u_grid.cur_word_q[28]/SI), +1.1 ps at FF in shift (pending row) | sign-off run, R40 | 8e2ebc8 |
+| Clock slew | within sign-off's limits | **missed**: 60.8 ps at TT against 60 ps on u_clock_reset.u_div2_rst_sync.meta_q/CLK, both modes (pending rows); SS and FF pass | sign-off run, R40 | 8e2ebc8 |
+| Slew, capacitance | within Liberty's limits | passes, electrical 13 of 13 items | sign-off run, R40 | 8e2ebc8 |
+| Static IR drop | at most 3% a rail | 2.61% (18.3 mV) | sign-off run, R40 | 8e2ebc8 |
+| SLVT share of cells | at most 32% | 9.62% of the final layout's standard cells | own check slvt_share, R40 | 8e2ebc8 |
+| Uplink stages | exactly two | 257 of 257 bits, 514 flops | own check uplink_stages, R40 | 8e2ebc8 |
+| Power, workload | recorded | 181.9 mW (estimate, typical macro views) | sign-off run, R40 | 8e2ebc8 |
+| Whole sign-off run | SIGNOFF PASS | **SIGNOFF FAIL**, 27 checks pass, slack and clocks fail | `make signoff`, R40 | 8e2ebc8 |
+| Release run | SIGNOFF PASS | not run on release 1.4 | - | - |
+| Own checks | all pass | all pass but clock_skew at SS in both modes (clk_core skew) | `make signoff`, R40 | 8e2ebc8 |
+
+### 1.2 Releases 1.2 and 1.3
+
+Run R31 is the layout of release 1.2: the stages
 of run R30, built by `make signoff` from an empty build folder on the flow
 of 7c237c0, and the patch stage, fill, GDS and views of 9395ce5 in a copy
 of that folder. Its sign-off runs and own checks were made on commits
 6c135aa (views) and 16b03fd. Run R33, one `make signoff` from a clean
 clone of 12a9af6, gave the same layout byte for byte and the same figures.
-Timing figures rest on the typical-only
-fakeram views, which the constraints derate by 10%, so every figure from
-the clock tree on is an estimate for the SRAM paths.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -53,7 +102,7 @@ the clock tree on is an estimate for the SRAM paths.
 | clk_core insertion, SS | at most 350 ps | 312.7 ps in both modes (R27 373.7 ps, R24 390.7 ps) | own check clock_skew on sign-off's parasitics, R31 | 16b03fd |
 | clk_div2 / clk_div4 insertion, SS | at most 420 ps | 316.2 / 356.5 ps func, 310.8 / 351.3 ps shift | own check clock_skew, R31 | 16b03fd |
 | Skew in a domain, SS | at most 80 ps | 39.1 / 8.8 / 36.9 ps on clk_core / clk_div2 / clk_div4 | own check clock_skew, R31 | 16b03fd |
-| Crossing skew, SS | at most 80 ps (budget 60 ps) | func 50.0 ps grid, 34.7 ps serializer, shift 44.9 / 29.2 ps; at TT and FF at most 33.6 ps, within the budget everywhere (R30 without the crossing step: 68.1 / 63.0 ps grid at SS) | own check clock_skew, R31 | 16b03fd |
+| Crossing skew, SS | at most 80 ps (budget 60 ps) | measured at two crossings only, the grid SRAMs and the serializer: func 50.0 / 34.7 ps, shift 44.9 / 29.2 ps, at TT and FF at most 33.6 ps (R30 without the crossing step: 68.1 / 63.0 ps grid at SS). The other clk_core to clk_div4 registers were not measured, and the target is unverified for release 1.2 and 1.3 (DR-46) | own check clock_skew, R31 | 16b03fd |
 | Setup, sign-off | not negative | +4.9 ps at SS in func (R27 +2.3 ps); every mode and corner passes | sign-off run, R31 | 16b03fd |
 | Hold, sign-off | not negative | +7.9 ps at FF in func and in shift (R27 +10.1 ps) | sign-off run, R31 | 16b03fd |
 | Slew, capacitance | within Liberty's limits | passes, electrical 13 of 13 items (R30 failed on 5 clock gate SE pins, cleared by the patch stage's slew step) | sign-off run, R31 | 16b03fd |
@@ -83,8 +132,32 @@ Its figures are given below.
 
 ## 2 Status
 
-Release 1.2 (run R31, commit 16b03fd) is the signed-off layout. Sign-off's
-whole run with `--record` gave SIGNOFF PASS with 29 checks passed,
+Release 1.4 (run R40) is the RTL of release 1.3 with the loader wait of
+R39 (DR-45): a packet that matches no held command waits while the
+scheduler can still issue commands, so a packet of lookahead entry 1 to 7
+sent at once after run rises or a core reset loads its entry. The test
+(test=lookahead, 11 cases) fails release 1.3's loader and passes the
+current one at IFFT_WIDTH 14 and 16. Its layout was built anew from the
+RTL. The own check clock_skew now measures every register pair between
+clk_core and a divided clock (DR-46); on R40 every pair passes 80 ps, and
+the 60 ps budget, at SS, TT and FF in both modes, with the patch stage
+delaying u_grid.u_cg_word's clock gates towards their clk_div4 drivers.
+
+Release 1.4 is not signed off. Its sign-off run gave SIGNOFF FAIL on hold
+at FF in func (-1.7 ps on one scan hop whose capture clock passes the
+clock gate crossing buffers) and on one clk_div2 clock pin's slew at TT
+(60.8 ps against 60 ps), and the own clock check fails clk_core's skew at
+SS (82.3 ps against 80 ps), with the latest pins behind the same delayed
+clock gates. The hold miss and the skew come from the patch stage, which
+judges the crossing delay and the hold repair on an extraction in which
+the new buffers' nets have no wire; routed, those buffers came out slower
+than judged. The slew miss was not looked into. All three stand in
+signoff/pending, with the reasons and figures of the R40 record, and are
+to be repaired on the routed database by a scripted stage after the patch
+stage, followed by a new sign-off run and the release run.
+
+Release 1.2 (run R31, commit 16b03fd) was signed off before release 1.4.
+Sign-off's whole run with `--record` gave SIGNOFF PASS with 29 checks passed,
 `signoff run --release` SIGNOFF PASS with 30, and every own check passes
 ([Release 1.2 of the block](runs/release_1_2.rst)). It closes clk_core's
 insertion, 312.7 ps at SS on sign-off's parasitics against 350 ps (release
@@ -118,49 +191,60 @@ frozen keeping base_layers and equiv and rtl passing against the patched
 RTL, its release run SIGNOFF PASS with 31 and the record 17 of 17, and
 every own check passes on the ECO's database. The new tests fail on release 1.2 and pass on release 1.3 (R37).
 clk_core must run through every ring reset of a release 1.3 part, and the
-sync pulse spacing rule (R36) applies to both releases.
+sync pulse spacing rule (R36) applies to both releases. In releases 1.2
+and 1.3 the crossing skew target is unverified, since the own check of
+their runs measured the grid SRAMs and the serializer only (DR-46), and
+their loader drops a packet of lookahead entry 1 to 7 sent at once after
+run rises or a core reset (DR-45).
 
 Open:
 
-- CI takes 33 minutes since ECO 1's tests joined it, against an aim of 20.
-- Release 1.3 has not yet been built from a clean clone. Its figures come
-  from the ECO build on R33's databases, which equal R31's.
-
+- Release 1.4: hold at FF in func -1.7 ps, clock slew at TT 60.8 ps on
+  one pin, clk_core skew at SS 82.3 ps (pending rows; R40 record,
+  sections 3 and 4). The release run was not made.
+- CI takes 37 minutes (7b676db, beside a layout run), against an aim of 20.
+- The figures of the integration notes, sections 1 to 10, are release
+  1.2's (R31). `make integration-figures INTEGRATION_RUN=R40` would
+  regenerate them on release 1.4's build, and has not been run.
 - Mutants 3 and 94 survive sign-off's mutants check. Mutant 3 is a grid
   bit that is never read at IFFT_WIDTH 14. Mutant 94 is proved equivalent
   in functional use by k-induction on the clock and reset unit, the grid
   and the IFFT's feed counter, from the first whole core reset on and
   under two port rules (runs/r34_mutant94_proof.rst). Gate-level runs keep
   the zero-delay clock order (DR-36).
-- Sync pulse trains in core reset are now bounded by the interface's rule
+- The lookahead test (R39) does not look at s_axis_tready while a packet
+  waits, and no case has run set with no slot enabled. It runs at
+  IFFT_WIDTH 14 in CI and at 16 by `make lookahead-width16` (R40), not at
+  15.
+- Sync pulse trains in core reset are bounded by the interface's rule
   that rising edges of sync_in are at least 3 clk_core cycles apart
-  (interface, section 8; R36). At that spacing the clk_div4 domain is in
-  reset by F + 11 and s_axis_tready is low by F + 14 in every harness run,
-  and the bench's stimulus check fails a train at a 2-cycle pitch. Not
-  covered: a legal pulse early in a core reset can load the divider before
-  div2_rst asserts while beats still leave on m_axis (design review, known
-  limitations), and the 3-cycle clk_div4 period was timed for setup at SS
-  only.
-- The ECO routes its nets in a scratch session in which the router does
-  not check corner spacing against the held wires. The router's own rule
-  check around the changed nets on the final database stands in, and
-  turns a marker into an obstruction of another round (R38 record,
-  section 2).
-- 82 of the 100 spare flip-flops have their clock pin tied low, since
-  ungated leaf nets lie only under clk_core's free regions (integration
-  notes, section 10).
-- clk_core reads 25.6 ps less on sign-off's parasitics than at the clock
-  tree stage, because the stage's estimate gives the M6 and M7 clock wires
-  34 to 53% more capacitance than the extraction (R35 record). The offset
-  varies from path to path (-17.9 to -27.4 ps), so the stage's budget
-  judgements keep the estimate and are not corrected by a constant.
-- The cell count, 85,580 at synthesis against the specification's estimate
-  of about 50,000, is broken down by unit in the specification's units
-  table.
+  (interface, section 8; R36). Not covered: a legal pulse early in a core
+  reset can load the divider before div2_rst asserts while beats still
+  leave on m_axis (design review, known limitations), and the 3-cycle
+  clk_div4 period was timed for setup at SS only.
+- 78 of the 100 spare flip-flops of release 1.4 (82 in release 1.2) have
+  their clock pin tied low, since ungated leaf nets lie only under
+  clk_core's free regions (integration notes, section 10).
+- clk_core reads less on sign-off's parasitics than at the clock tree
+  stage, because the stage's estimate gives the M6 and M7 clock wires 34
+  to 53% more capacitance than the extraction (R35 record). The offset
+  varies from path to path, so the stage's budget judgements keep the
+  estimate and are not corrected by a constant.
+- The cell count, 84,811 at synthesis in R40 against the specification's
+  estimate of about 50,000, is broken down by unit in the specification's
+  units table (figures of release 1.2).
+- Release 1.3's ECO routes its nets in a scratch session in which the
+  router does not check corner spacing against the held wires. The
+  router's own rule check around the changed nets on the final database
+  stands in (R38 record, section 2).
+- Release 1.3 has not been built from a clean clone. Its figures come
+  from the ECO build on R33's databases, which equal R31's.
 
-The RTL is frozen at 49c5a31. Three changes have been made since, each with
+The RTL was frozen at 49c5a31. Three changes were made before release 1.4, each with
 its reason: DR-16 (facfc44), the registers the rtl check could not pair
-(R25), and the per-SRAM clock gates. The items closed from the first full
+(R25), and the per-SRAM clock gates. Release 1.4 adds two more: ECO 1's
+twiddle request mask as ordinary logic (DR-38) and the loader wait (R39,
+DR-45). The items closed from the first full
 run (R12) to release 1.0 are listed in
 [Closure from R12 to release 1.0](runs/history.rst), and every run in the
 [Table of runs](runs/index.rst).
@@ -182,29 +266,29 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs `signoff run signoff/ilheus_ifft.toml --only
-lock,design,bench,mutants,coverage`, the application of ECO 1's patches and
-the patched bench on the patched RTL (`make eco1-bench eco1-tests`: the new
-tests fail on release 1.2 and pass on release 1.3, the stimulus check
-rejects a ring reset with clk_core stopped, and the late-synchronizer
-sweep passes release 1.3 and fails release 1.2 and a shallower mask), the
-sync train harness and its failure on a 2-cycle train, the model's
-self-check and its failure on a broken model, the flow through placement
-with scan stitching, the flow checks, the floorplan check and its failure
-on a broken database, the scan flush through all 16 chains and its failure
-on a swapped chain order, and `signoff run --early` on the placed database.
-From a clean clone of commit 565522d with an empty HOME, `.ci/run` passed
-in 33 min 10 s at 8 threads alone on the machine (d988c28, before ECO 1's
-tests and the sync train harness: 20 min 33 s), over the 20 minutes that CI
-aims at.
+lock,design,bench,mutants,coverage`, the lookahead test on release 1.3's
+loader (which must fail) and on the current one (`make lookahead-tests`),
+the late-synchronizer sweep of the twiddle request mask and its failure on
+a mask one flip-flop shallower, the bench's rejection of a ring reset with
+clk_core stopped, the sync train harness and its failure on a 2-cycle
+train, the model's self-check and its failure on a broken model, the flow
+through placement with scan stitching, the flow checks, the floorplan check
+and its failure on a broken database, the scan flush through all 16 chains
+and its failure on a swapped chain order, and `signoff run --early` on the
+placed database. From a clean clone of commit 7b676db with an empty HOME,
+`.ci/run` passed in 37 min 23 s beside a layout run at 8 threads, over
+the 20 minutes that CI aims at. `make lookahead-width16` runs the
+lookahead test at IFFT_WIDTH 16 and is not part of CI.
 
 The flow stages are make targets, and each writes a database under
 build/ilheus_ifft/. They are `synth`, `floorplan`, `pdn`, `place`, `cts`
 (port buffers, clock trees, setup repair at SS), `hold` (hold repair at FF,
 func then shift), `grt` (global route and setup repair), `route` (detailed
 route), `eco` (repairs on the flow's own extraction, routing of every net
-again, threshold-voltage swaps), `patch` (grid SRAM clock delay, slew and
-hold at FF once more after the swaps, and routing of the touched nets
-only), `final` (fill) and `gds` (KLayout stream).
+again, threshold-voltage swaps), `patch` (grid SRAM and clock gate delay
+for the crossings, slew, and hold at FF once more after the swaps at a
+margin of 15 ps, and routing of the touched nets only), `final` (fill) and
+`gds` (KLayout stream).
 A stage reruns when the content of its inputs changes. `THREADS` (default 8)
 and `DRT_END_ITER` (unset, so the router runs to its own limit of 64 passes)
 are among those inputs, so a run repeats exactly at the same values.
@@ -225,17 +309,12 @@ flat block. Their table is build/signoff/own_checks.txt, and an own check
 that misses stands in signoff/pending under its name.
 `make own-checks-selftest` shows every own check failing on a broken input.
 
-Release 1.3 is built by `make eco1` (release 1.2's database first, if it
-is missing) into build/ilheus_ifft_eco1, and signed off by
-`make signoff-eco1`, which runs signoff/ilheus_ifft_eco1.toml into
-build/signoff/eco1 and the same own checks on the ECO's database. The ECO
-takes release 1.2's 6_final.odb, connects spare cells (eco/eco1/edit.tcl),
-routes the changed nets alone in a scratch session with every other net
-held (eco/eco1/route.py), writes their wiring into the database, and
-compares every net with release 1.2's DEF. `make eco1-compare-selftest`
-shows that comparison failing on a planted extra net.
+Releases 1.2 and 1.3 are built and signed off at commit 075d5d4, release
+1.2 by `make signoff` and release 1.3 by `make signoff-eco1` after it. The
+files of ECO 1 (eco/eco1/, mk/eco1.mk, signoff/ilheus_ifft_eco1.toml and
+views/eco1/) stay in the tree for reference and run only at that commit.
 `make routed-image`, `make congestion-image`, `make unit-cells` and
-`make integration-figures INTEGRATION_RUN=R31` regenerate the pictures, the
+`make integration-figures INTEGRATION_RUN=R40` regenerate the pictures, the
 cells per unit and the figures of the integration notes from a finished
 build.
 
@@ -249,10 +328,13 @@ The table gives the build of each release.
 | 1.1 | R27 | 87c984c (RTL of 2990947, flow of fd9128c) | [Release 1.1 of the block](runs/release_1_1.rst) |
 | 1.2 | R31, rebuilt as R33 | 16b03fd (RTL of 2990947, flow of 9395ce5, views of 6c135aa) | [Release 1.2 of the block](runs/release_1_2.rst) |
 | 1.3 | R38 | 17b38a7 (release 1.2 with ECO 1: eco/eco1/, views/eco1/) | [Release 1.3 of the block](runs/release_1_3.rst) |
+| 1.4 (not signed off) | R40 | 8e2ebc8 (RTL of 0658680, flow of 8e2ebc8); views committed with the R40 record | [R40 record](runs/r40_release_1_4_build.rst) |
 
 Releases up to 1.2 rebuild from their commit with `make signoff`. Release
 1.2 was rebuilt so in one run from a clean clone (R33). Release 1.3 is
-`make signoff` followed by `make signoff-eco1`.
+`make signoff` followed by `make signoff-eco1` at commit 075d5d4. Release
+1.4 builds with `make signoff` on the current tree and has open items
+(section 2).
 
 ## 6 Layout of the repository
 
@@ -265,11 +347,11 @@ The folders hold the following.
 | model/ | the bit-accurate Python model, its self-check and the case generator |
 | tests/cases/ | generated testbench inputs and expected outputs, and the bad SDC files of the SDC rule's self-test |
 | constraints/ | func.sdc and shift.sdc |
-| views/ | committed hand-off views (LEF, Liberty abstracts, pin order) of release 1.2, and of release 1.3 in views/eco1/, with their generators named |
-| eco/eco1/ | ECO 1: the RTL and bench patches, the ECO's scripts and its late-synchronizer harness |
+| views/ | committed hand-off views (LEF, Liberty abstracts, pin order) of the current release, and of release 1.3 in views/eco1/, with their generators named |
+| eco/eco1/ | ECO 1 of release 1.3: the RTL and bench patches and the ECO's scripts, run at commit 075d5d4 |
 | flow/ | one Tcl script per flow stage |
-| mk/ | make fragments for the ECO stages, finishing, views, the four-state, crossing and sync train simulations, the sign-off and ECO 1 |
-| scripts/ | the project's own checks |
+| mk/ | make fragments for the ECO stages, finishing, views, the four-state, crossing, sync train, late-synchronizer and lookahead simulations, the sign-off, and ECO 1 (at 075d5d4) |
+| scripts/ | the project's own checks and harnesses |
 | signoff/ | the sign-off configuration, the locked limits and the open items |
 | doc/ | specification, interface, integration notes, design review, figures |
 | runs/ | the table of runs, a record of each run that decided something, and the closure history |

@@ -164,12 +164,15 @@ clk_div2 reset synchronizer 42.2 ps, u_out.arrive to u_out.skid_q 34.7 ps.
 The same check failed at SS in both modes on clk_core's own skew: 267.3 to
 349.6 ps, 82.3 ps against 80 ps, with the latest pins u_grid.cur_word_q
 behind u_grid.u_cg_word (cur_word_q[2] at 349.6 ps, 0.4 ps under the
-insertion limit of 350 ps). The crossing step delays u_cg_word's three
-clock gates towards their clk_div4 drivers on a timing in which the new
-buffers' nets have no wire. Routed, the first buffer ahead of
-u_cell_region1 reads 38.3 ps at FF where the tree's delay cells read about
-21 ps at SS, so the gates came out later than the step's target, clk_core's
-latest register. At TT (67.0 ps) and FF (58.2 ps) clk_core's skew passes.
+insertion limit of 350 ps). The crossing step (repair_gate_crossing in
+flow/patch.tcl) bounds each delayed gate's own clock pin by clk_core's
+latest register (its target is the smaller of the drivers' latest arrival
+less the lead and that register's arrival), but the registers behind the
+gate come an ICG and a leaf buffer later: u_cell_region1's clock pin was
+taken from 233.0 to 267.9 ps on the step's timing, and the cur_word_q
+registers behind it then lie above every other clk_core register. The
+bound has to apply to the gated registers. At TT (67.0 ps) and FF (58.2
+ps) clk_core's skew passes.
 
 ``make check-clocks-selftest``'s commands, run by hand on this build's
 5_cts.odb at 2 threads with the make file's settings, planted 12 BUFx4
@@ -206,8 +209,12 @@ passes the two crossing buffers ahead of u_grid.u_cg_word.u_cell_region1,
 patch_gate_crossing_022425 (38.3 ps) and _122426 (16.0 ps), behind
 clkbuf_clk_core_tap_9. The path already held two hold buffers of earlier
 stages and got none from the patch stage, whose hold steps read it above
-their 15 ps margin on an extraction in which those two buffers' nets had
-no wire. The same path reads +1.1 ps in shift at FF. The first build's
+their 15 ps margin on an extraction in which those buffers' nets had no
+wire. Among them is the tap net that feeds patch_gate_crossing_022425,
+clknet_clk_core_tap_9, whose driver (59.1, 183.6 µm) also feeds six other
+buffers of clk_core's tree, from (10.3, 110.4) to (110.3, 216.5) µm: the
+crossing step took its wire off, so every hold step judged a part of
+clk_core's tree without wire. The same path reads +1.1 ps in shift at FF. The first build's
 flow figures were the same (-1.7 and +1.1 ps). The path read at least
 +15 ps on the hold step's extraction and -1.7 ps routed, so the unrouted
 nets on its capture clock made at least 16.7 ps of difference, more than
@@ -215,8 +222,11 @@ the raised margin covers; the 15 ps margin of 8e2ebc8 added 119 buffers
 elsewhere and did not reach this path.
 
 The slew miss is one clk_div2 register's clock pin, 0.8 ps over the 60 ps
-clock slew limit at TT, with SS and FF within their limits. It was not
-looked into further in this run.
+clock slew limit at TT, with SS and FF within their limits. The register,
+u_clock_reset.u_div2_rst_sync.meta_q at (71.1, 89.6) µm, hangs on leaf
+net clknet_leaf_2_clknet_u_div2_mux, whose BUFx12 at (58.3, 23.8) µm
+drives 24 other registers of u_out between y = 3 and 50 µm; the reset
+synchronizer lies about 66 µm above its leaf buffer.
 
 Every other check passed: bench 17 of 17 (987.2 Msps on the workload,
 982.9 Msps mixed), mutants 29 of 30 and 19 of 20 with survivors 3 and 94,
@@ -332,13 +342,14 @@ spare flip-flops on leaf nets / tied      18 / 82             22 / 78
 =============
 
 * Release 1.4 is not signed off. The hold miss at FF in func, the clock
-  slew at TT and clk_core's skew at SS stand in signoff/pending. The next
-  step is a scripted stage on the routed database that takes the crossing
-  buffers' delay from a routed extraction: hold repair on the patch
-  stage's own routed extraction (one buffer on the SI hop, or a smaller
-  crossing delay for u_cg_word.u_cell_region1), a larger driver for the
-  clk_div2 pin's net, routing of the touched nets, and a new sign-off run.
-  None of it was written or run here.
+  slew at TT and clk_core's skew at SS stand in signoff/pending. The
+  mends read from this record are: the crossing step bounds the gated
+  registers, not the gate's pin, by clk_core's latest register; the hold
+  steps judge a routed extraction, or the crossing step's nets are routed
+  before them; the far reset synchronizer on clk_div2 gets a leaf of its
+  own or a buffer near it. Each changes the patch stage or adds a scripted
+  stage on the routed database, and is followed by a new sign-off run and
+  the release run. None of it was written or run here.
 * ``signoff run --release`` was not run on this layout.
 * The views were refreshed from this build (the four timing libraries
   changed; the LEF and the pin order are as before), and the rebuilt check
@@ -346,6 +357,6 @@ spare flip-flops on leaf nets / tied      18 / 82             22 / 78
 * The integration notes' figures were not regenerated from this build.
 * The build ran in the project's checkout, not in a clean clone, with the
   build inputs of the commits named in section 2.
-* The two TT clock slew items and the hold path were read; the rest of the
-  failing items' neighbourhoods (other paths through the delayed gates,
-  the clk_div2 net's wire) were not.
+* The failing hold path, the two nets named above and the crossing
+  step's target were read; other paths through the delayed gates and the
+  clk_div2 net's extracted wire were not.

@@ -148,10 +148,13 @@ at FF in func (-1.7 ps on one scan hop whose capture clock passes the
 clock gate crossing buffers) and on one clk_div2 clock pin's slew at TT
 (60.8 ps against 60 ps), and the own clock check fails clk_core's skew at
 SS (82.3 ps against 80 ps), with the latest pins behind the same delayed
-clock gates. The hold miss and the skew come from the patch stage, which
-judges the crossing delay and the hold repair on an extraction in which
-the new buffers' nets have no wire; routed, those buffers came out slower
-than judged. The slew miss was not looked into. All three stand in
+clock gates. The skew comes from the patch stage's crossing step, which
+bounds the delayed gates' own clock pins by clk_core's latest register
+where it should bound the registers behind them. The hold miss comes from
+its hold steps, which judge an extraction in which the crossing step's
+nets, a tap net of clk_core's tree among them, have no wire. The slew
+miss is a reset synchronizer about 66 µm from its clk_div2 leaf buffer.
+All three stand in
 signoff/pending, with the reasons and figures of the R40 record, and are
 to be repaired on the routed database by a scripted stage after the patch
 stage, followed by a new sign-off run and the release run.

@@ -19,17 +19,21 @@ source $::env(FLOW_DIR)/corners.tcl
 # specification's budget (DR-34): the crossing step delays each grid SRAM's
 # clock pin towards the drivers' arrival.
 #
-# Steps (PATCH_STEP): crossing, slew, hold_func and hold_shift, each on the SPEF that
-# flow/eco.tcl's extract step wrote of its input (PATCH_SPEF), then route.
+# Steps (PATCH_STEP): crossing, slew and clock_slew, each on the SPEF that
+# flow/eco.tcl's extract step wrote of its input (PATCH_SPEF), then
+# route_first, which routes the nets that they touched; then hold_func and
+# hold_shift on the extraction of that routed database, and route.
 # Extraction and timing of the result are flow/eco.tcl's extract and time
 # steps (mk/eco.mk).
 set step $::env(PATCH_STEP)
 set steps {
-  crossing   {6_vt.odb                 6_6_patch_crossing.odb   func}
-  slew       {6_6_patch_crossing.odb   6_7_patch_slew.odb       func}
-  hold_func  {6_7_patch_slew.odb       6_8_patch_hold_func.odb  func}
-  hold_shift {6_8_patch_hold_func.odb  6_9_patch_hold_shift.odb shift}
-  route      {6_9_patch_hold_shift.odb 6_patch.odb              func}
+  crossing    {6_vt.odb                   6_6_patch_crossing.odb     func}
+  slew        {6_6_patch_crossing.odb     6_7_patch_slew.odb         func}
+  clock_slew  {6_7_patch_slew.odb         6_7_patch_clock_slew.odb   func}
+  route_first {6_7_patch_clock_slew.odb   6_7_patch_route_first.odb  func}
+  hold_func   {6_7_patch_route_first.odb  6_8_patch_hold_func.odb    func}
+  hold_shift  {6_8_patch_hold_func.odb    6_9_patch_hold_shift.odb   shift}
+  route       {6_9_patch_hold_shift.odb   6_patch.odb                func}
 }
 if {![dict exists $steps $step]} {
   puts "Error: PATCH_STEP '$step' is none of [dict keys $steps]"
@@ -38,15 +42,19 @@ if {![dict exists $steps $step]} {
 lassign [dict get $steps $step] input output mode
 
 # The margin at FF. Only the touched nets get new wires, so the other
-# paths keep their slack. The nets of the buffers that the crossing and
-# slew steps add have no wire until the route step, so the hold steps read
-# them without wire: on R40's first build hold at FF read +5.2 ps in func and +8.4 ps in
-# shift after the hold steps at a margin of 5 ps, and -1.7 and +1.1 ps on
-# the extraction of the routed result (the path itself was not read). The
-# margin is therefore 15 ps, that of the first ECO (flow/eco.tcl), which
-# covers twice that loss. Slew is repaired to 10% under the limit.
+# paths keep their slack. On R40 the nets of the buffers that the crossing
+# and slew steps added had no wire when the hold steps read them, the
+# clk_core tap net clknet_clk_core_tap_9 among them, so a scan hop
+# captured behind u_cg_word read above the margin there and -1.7 ps at FF
+# on sign-off's parasitics. Those nets are therefore routed (route_first)
+# before the hold steps, which now read only their own buffers' nets
+# without wire. The margin stays at 15 ps, that of the first ECO
+# (flow/eco.tcl). Slew is repaired to 10% under the limit, and clock pin
+# slew at TT to 10% under sign-off's 60 ps.
 set hold_margin 15.0
 set slew_margin 10
+set clock_slew_limit_ps 60.0
+set clock_slew_margin   10
 
 # The grid SRAMs' clock pins are delayed towards this much under the mean
 # arrival of their clk_div4 drivers at SS, and never past clk_core's latest
@@ -57,8 +65,10 @@ set crossing_buffer  BUFx4_ASAP7_75t_SL
 set crossing_step_ps 21.0
 set crossing_buffers_max 3
 
-if {$step in {crossing slew route}} {
+if {$step in {crossing slew route_first route}} {
   read_libraries
+} elseif {$step eq "clock_slew"} {
+  read_named_corner TT
 } else {
   read_fast_libraries
 }
@@ -74,7 +84,7 @@ if {![grt::have_routes]} {
 }
 
 set report [open $report_dir/6_patch_$step.rpt w]
-puts $report "# 6_patch $step, $mode mode, [dict get {crossing "SS, extracted parasitics" slew "SS, extracted parasitics" hold_func "FF, extracted parasitics" hold_shift "FF, extracted parasitics" route routing} $step]"
+puts $report "# 6_patch $step, $mode mode, [dict get {crossing "SS, extracted parasitics" slew "SS, extracted parasitics" clock_slew "TT, extracted parasitics" route_first routing hold_func "FF, extracted parasitics" hold_shift "FF, extracted parasitics" route routing} $step]"
 puts $report ""
 
 # ------------------------------------------------------------------------------
@@ -159,6 +169,86 @@ proc repair_slew {} {
   set_max_transition 320.0 [current_design]
 }
 
+# Clock pin slew is held to 60 ps at TT by sign-off. On R40 one register,
+# u_clock_reset.u_div2_rst_sync.meta_q, lay 66 um from its leaf buffer
+# (a BUFx12 whose 24 other loads lie within 50 um of it) and read 60.8 ps
+# at TT on sign-off's parasitics. Here the register clock pins over the
+# limit less the margin on the extracted wire at TT are grouped by net
+# and by place, within 20 um, and each group gets a BUFx12 halfway
+# between its leaf buffer and its centroid, which halves the wire that
+# each of the two drivers sees. The touched nets have no wire until the
+# route_first step, so the step's own reading afterwards (the report's
+# clock_pins_over_limit) counts only the other nets; sign-off's clocks
+# check reads the routed result at TT.
+proc clock_slew_over {limit} {
+  set over {}
+  foreach pin [all_registers -clock_pins] {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $limit} {
+      lappend over [list [get_full_name $pin] $slew]
+    }
+  }
+  return $over
+}
+
+proc repair_clock_slew {} {
+  set limit [expr {$::clock_slew_limit_ps * (1.0 - $::clock_slew_margin / 100.0)}]
+  set over [clock_slew_over $limit]
+  puts [format "Clock slew: %d register clock pins over %.1f ps at TT" [llength $over] $limit]
+  set groups [dict create]
+  foreach entry $over {
+    lassign $entry name slew
+    set pin [get_pins $name]
+    set net [get_nets -of_objects $pin]
+    set drivers [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+      puts "Error: the clock net of $name has [llength $drivers] drivers"
+      exit 1
+    }
+    set net_name [get_full_name $net]
+    puts $::report [format "clock_slew_pin %s %.1f %s" $name $slew $net_name]
+    lassign [[odb_inst [$pin instance]] getLocation] x y
+    set placed 0
+    set net_groups [expr {[dict exists $groups $net_name] ? [dict get $groups $net_name] : {}}]
+    for {set g 0} {$g < [llength $net_groups]} {incr g} {
+      lassign [lindex $net_groups $g] gx gy pins
+      if {abs($gx - $x) + abs($gy - $y) <= 20 * $::dbu} {
+        lset net_groups $g [list $gx $gy [concat $pins [list $name]]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend net_groups [list $x $y [list $name]]
+    }
+    dict set groups $net_name $net_groups
+  }
+  set index 0
+  dict for {net_name net_groups} $groups {
+    set driver [lindex [get_pins -of_objects [get_nets $net_name] -filter "direction == output"] 0]
+    lassign [[odb_inst [$driver instance]] getLocation] dx dy
+    foreach group $net_groups {
+      set pins [lindex $group 2]
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach name $pins {
+        lassign [[odb_inst [[get_pins $name] instance]] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set cx [expr {$sum_x / [llength $pins]}]
+      set cy [expr {$sum_y / [llength $pins]}]
+      set x [expr {($dx + $cx) / 2.0 / $::dbu}]
+      set y [expr {($dy + $cy) / 2.0 / $::dbu}]
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -load_pins [get_pins $pins] -location [list $x $y] \
+        -buffer_name patch_clock_slew_$index -net_name patch_clock_slew_net_$index
+      puts [format "Clock slew: %s, %d loads behind patch_clock_slew_%d at %.1f %.1f um (leaf buffer %s at %.1f %.1f um)" \
+        $net_name [llength $pins] $index $x $y [get_full_name [$driver instance]] \
+        [expr {$dx / double($::dbu)}] [expr {$dy / double($::dbu)}]]
+      incr index
+    }
+  }
+}
 
 # Clock pins of registers and macros on a clock
 proc clock_pins_on {pins clock} {
@@ -281,9 +371,44 @@ proc repair_crossing {} {
 # stages ahead of its CLK pin, one at a time and timed after each, until it
 # is within gate_crossing_lead_ps of its latest source. The registers behind
 # it move by the same delay, which also brings them towards their own
-# clk_div4 sources (u_grid.read_select_q).
+# clk_div4 sources (u_grid.read_select_q). Those registers, not the gate's
+# pin, must stay at or before clk_core's latest register outside the gates:
+# on R40 the bound was put on the gates' pins, and the registers behind
+# u_cg_word, an ICG and a leaf buffer later, came out 82.3 ps after
+# clk_core's earliest register at SS on sign-off's parasitics (limit 80).
 set gate_crossing_budget_ps 60.0
 set gate_crossing_lead_ps   40.0
+
+# Unescaped pin names, as OpenSTA gives them
+proc plain_name {name} {
+  return [string map {\\ {}} $name]
+}
+
+# The register and macro clock pins behind a clock gate, reached through the
+# tree's buffers, inverters and gates, as unescaped names
+proc gated_clock_pins {gate} {
+  set inst [[ord::get_db_block] findInst $gate]
+  set nets [list [[$inst findITerm GCLK] getNet]]
+  set pins {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+      set sink [$iterm getInst]
+      if {[regexp {^(BUF|INV|HB|ICG)} [[$sink getMaster] getName]]} {
+        foreach output [$sink getITerms] {
+          if {[[$output getMTerm] getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } else {
+        lappend pins [plain_name "[$sink getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  return $pins
+}
 
 proc gate_crossings {} {
   set found {}
@@ -302,15 +427,59 @@ proc gate_crossings {} {
 }
 
 proc repair_gate_crossing {} {
-  set core_latest [core_latest_arrival]
   set gates [gate_crossings]
   puts [format "Gate crossing: %d clk_core gates with divided-clock enables" [llength $gates]]
+
+  # clk_core's register clock pins, those behind each gate, and the latest
+  # arrival outside every gate
+  set arrivals [dict create]
+  foreach pin [clock_pins_on [all_registers -clock_pins] clk_core] {
+    set value [get_property $pin arrival_max_rise]
+    if {$value ne "" && abs($value) < 1e6} {
+      dict set arrivals [plain_name [get_full_name $pin]] $value
+    }
+  }
+  set behind [dict create]
+  foreach entry $gates {
+    set name [lindex $entry 0]
+    set gated {}
+    foreach pin [gated_clock_pins $name] {
+      if {[dict exists $arrivals $pin]} {
+        lappend gated $pin
+      }
+    }
+    if {[llength $gated] == 0} {
+      puts "Error: no clk_core register clock pin found behind the gate $name"
+      exit 1
+    }
+    dict set behind $name $gated
+  }
+  set gated_set [dict create]
+  foreach gated [dict values $behind] {
+    foreach pin $gated {
+      dict set gated_set $pin 1
+    }
+  }
+  set outside {}
+  foreach pin [dict keys $arrivals] {
+    if {![dict exists $gated_set $pin]} {
+      lappend outside $pin
+    }
+  }
+  set core_latest [tcl::mathfunc::max {*}[lmap pin $outside {dict get $arrivals $pin}]]
+  puts [format "Gate crossing: clk_core's latest register outside the gates %.1f ps (%d pins)" $core_latest [llength $outside]]
+
   foreach entry $gates {
     lassign $entry name latest
     set clock_pin "$name/CLK"
     set before [get_property [get_pins $clock_pin] arrival_max_rise]
     if {$latest - $before <= $::gate_crossing_budget_ps} continue
-    set target [expr {min($latest - $::gate_crossing_lead_ps, $core_latest)}]
+    set gated_latest [tcl::mathfunc::max {*}[lmap pin [dict get $behind $name] {dict get $arrivals $pin}]]
+    set room [expr {$core_latest - $gated_latest}]
+    puts [format "Gate crossing: %s, %d registers behind it, latest %.1f ps, room %.1f ps" \
+      $name [llength [dict get $behind $name]] $gated_latest $room]
+    set target [expr {min($latest - $::gate_crossing_lead_ps, $before + $room)}]
+    if {$target <= $before} continue
     lassign [delay_clock [get_pins $clock_pin] [get_cells $name] $clock_pin $before $target patch_gate_crossing] \
       arrival added
     puts [format "Gate crossing: %s source %.1f ps, CLK %.1f -> %.1f ps, %d buffers" $name $latest $before $arrival $added]
@@ -318,7 +487,7 @@ proc repair_gate_crossing {} {
   }
 }
 
-if {$step ne "route"} {
+if {$step ni {route_first route}} {
   set ::clock_tree_built 1
   set ::env(SDC_FILE) [dict get {func constraints/func.sdc shift constraints/shift.sdc} $mode]
   read_constraints
@@ -346,6 +515,8 @@ if {$step ne "route"} {
     repair_gate_crossing
   } elseif {$step eq "slew"} {
     repair_slew
+  } elseif {$step eq "clock_slew"} {
+    repair_clock_slew
   } else {
     repair_timing -hold -hold_margin $hold_margin -verbose
   }
@@ -394,6 +565,16 @@ if {$step ne "route"} {
   puts $report [format "%-28s %12s %12s" figure before after]
   foreach name {wns_setup_ps tns_setup_ps worst_hold_ps tns_hold_ps slew_violations} value_before $before_figures value_after $after_figures {
     puts $report [format "%-28s %12.1f %12.1f" $name $value_before $value_after]
+  }
+  if {$step eq "clock_slew"} {
+    # The new buffers' nets have no wire here, so their pins read the
+    # driver's slew alone; the route_first step routes them and the route
+    # step's timing at SS and FF, and sign-off at TT, read them on wires.
+    set still [clock_slew_over $clock_slew_limit_ps]
+    puts $report [format "%-28s %12d" clock_pins_over_limit [llength $still]]
+    foreach entry $still {
+      puts $report [format "clock_slew_left %s %.1f" {*}$entry]
+    }
   }
   if {$step eq "crossing"} {
     set crossing_after [crossing_figures]
@@ -466,7 +647,7 @@ foreach net [$block getNets] {
 }
 set violations 0
 if {$unrouted > 0} {
-  if {[catch {detailed_route -output_drc $report_dir/6_patch_drc.rpt -verbose 1} message]} {
+  if {[catch {detailed_route -output_drc $report_dir/6_patch_${step}_drc.rpt -verbose 1} message]} {
     close $report
     if {[string match *DRT-1231* $message]} {
       puts "Patch route: stopped with DRT-1231"
@@ -483,6 +664,6 @@ puts $report [format "%-28s %12d" nets_routed $unrouted]
 puts $report [format "%-28s %12d" drc_violations $violations]
 close $report
 if {$violations > 0} {
-  puts "Warning: $violations routing violations after the patch, see $report_dir/6_patch_drc.rpt"
+  puts "Warning: $violations routing violations after the patch, see $report_dir/6_patch_${step}_drc.rpt"
 }
 write_db $build_dir/$output

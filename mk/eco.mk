@@ -92,14 +92,17 @@ $(BUILD)/6_vt.odb: $(BUILD)/6_vt.stamp | $(REPORTS) $(LOGS)
 # Patch: hold at FF once more, and routing of the touched nets only
 # ------------------------------------------------------------------------------
 
-# After the swaps, the grid SRAMs' clock pins are delayed towards their
-# clk_div4 drivers' arrival at SS (DR-34), slew at SS is repaired to 10%
-# under the limit, and hold
-# at FF in func and in shift again with a margin of 15 ps, each step on
-# flow/eco.tcl's extraction of its input, and only the nets on the cells that
-# the steps add are routed again (see flow/patch.tcl). Its extraction,
-# 6_patch.spef, is the one that the views use; the result is timed at SS and
-# FF in both modes into reports/patch.
+# After the swaps, the grid SRAMs' and the crossing clock gates' clock pins
+# are delayed towards their divided-clock drivers' arrival at SS (DR-34),
+# slew at SS is repaired to 10% under the limit and clock pin slew at TT to
+# 10% under sign-off's 60 ps, each step on flow/eco.tcl's extraction of its
+# input; the nets on the cells that those steps add are routed
+# (route_first), and hold at FF in func and in shift is repaired again with
+# a margin of 15 ps on the extraction of that routed database; then the
+# hold buffers' nets are routed (see flow/patch.tcl). Only nets on added
+# cells are routed again. The extraction of the result, 6_patch.spef, is
+# the one that the views use; the result is timed at SS and FF in both
+# modes into reports/patch.
 #
 # A routing session that stops with DRT-1231 is run again with the reported
 # pin's net unrouted too, at most this many sessions in all.
@@ -113,7 +116,13 @@ $(BUILD)/6_6_patch_crossing.stamp: $(BUILD)/6_vt.odb FORCE
 $(BUILD)/6_7_patch_slew.stamp: $(BUILD)/6_6_patch_crossing.odb FORCE
 	$(call stamp,$< $(PATCH_FILES),THREADS=$(THREADS))
 
-$(BUILD)/6_8_patch_hold_func.stamp: $(BUILD)/6_7_patch_slew.odb FORCE
+$(BUILD)/6_7_patch_clock_slew.stamp: $(BUILD)/6_7_patch_slew.odb FORCE
+	$(call stamp,$< $(PATCH_FILES),THREADS=$(THREADS))
+
+$(BUILD)/6_7_patch_route_first.stamp: $(BUILD)/6_7_patch_clock_slew.odb FORCE
+	$(call stamp,$< $(PATCH_FILES),THREADS=$(THREADS))
+
+$(BUILD)/6_8_patch_hold_func.stamp: $(BUILD)/6_7_patch_route_first.odb FORCE
 	$(call stamp,$< $(PATCH_FILES),THREADS=$(THREADS))
 
 $(BUILD)/6_9_patch_hold_shift.stamp: $(BUILD)/6_8_patch_hold_func.odb FORCE
@@ -134,27 +143,38 @@ endef
 
 $(eval $(call patch_step,6_6_patch_crossing,crossing,6_vt.odb))
 $(eval $(call patch_step,6_7_patch_slew,slew,6_6_patch_crossing.odb))
-$(eval $(call patch_step,6_8_patch_hold_func,hold_func,6_7_patch_slew.odb))
+$(eval $(call patch_step,6_7_patch_clock_slew,clock_slew,6_7_patch_slew.odb))
+$(eval $(call patch_step,6_8_patch_hold_func,hold_func,6_7_patch_route_first.odb))
 $(eval $(call patch_step,6_9_patch_hold_shift,hold_shift,6_8_patch_hold_func.odb))
 
-$(BUILD)/6_patch.odb: $(BUILD)/6_patch.stamp | $(REPORTS) $(LOGS)
-	@echo "patch      route"
-	@rm -f $(BUILD)/6_patch_unroute.txt $(LOGS)/6_patch_attempt_*.log
+# Routing of the nets without wire: $(1) the database, $(2) the step. A
+# session that stops with DRT-1231 is run again with the reported pin's
+# net unrouted too.
+define patch_route
+	@echo "patch      $(2)"
+	@rm -f $(BUILD)/$(1)_unroute.txt $(LOGS)/$(1)_attempt_*.log
 	@attempt=1; while :; do \
-	  status=0; PATCH_STEP=route PATCH_UNROUTE_PINS=$(BUILD)/6_patch_unroute.txt \
-	    /usr/bin/time -f "%e s" -o $(LOGS)/6_patch.time \
-	    $(OPENROAD_RUN) flow/patch.tcl > $(LOGS)/6_patch.log 2>&1 || status=$$?; \
+	  status=0; PATCH_STEP=$(2) PATCH_UNROUTE_PINS=$(BUILD)/$(1)_unroute.txt \
+	    /usr/bin/time -f "%e s" -o $(LOGS)/$(1).time \
+	    $(OPENROAD_RUN) flow/patch.tcl > $(LOGS)/$(1).log 2>&1 || status=$$?; \
 	  [ $$status -eq 0 ] && break; \
 	  if [ $$status -ne 3 ] || [ $$attempt -ge $(PATCH_ROUTE_ATTEMPTS) ]; then \
-	    tail -20 $(LOGS)/6_patch.log; echo "patch      route failed (attempt $$attempt, exit $$status)"; exit 1; fi; \
-	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(LOGS)/6_patch.log | head -1); \
-	  if [ -z "$$pin" ]; then tail -20 $(LOGS)/6_patch.log; echo "patch      route: DRT-1231 without a pin in the log"; exit 1; fi; \
-	  echo "patch      route attempt $$attempt: DRT-1231 on $$pin, its net's wire goes too"; \
-	  cp $(LOGS)/6_patch.log $(LOGS)/6_patch_attempt_$$attempt.log; \
-	  printf '%s\n' "$$pin" >> $(BUILD)/6_patch_unroute.txt; \
+	    tail -20 $(LOGS)/$(1).log; echo "patch      $(2) failed (attempt $$attempt, exit $$status)"; exit 1; fi; \
+	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(LOGS)/$(1).log | head -1); \
+	  if [ -z "$$pin" ]; then tail -20 $(LOGS)/$(1).log; echo "patch      $(2): DRT-1231 without a pin in the log"; exit 1; fi; \
+	  echo "patch      $(2) attempt $$attempt: DRT-1231 on $$pin, its net's wire goes too"; \
+	  cp $(LOGS)/$(1).log $(LOGS)/$(1)_attempt_$$attempt.log; \
+	  printf '%s\n' "$$pin" >> $(BUILD)/$(1)_unroute.txt; \
 	  attempt=$$((attempt + 1)); \
 	done
-	@grep -h -e 'nets_routed' -e 'drc_violations' $(REPORTS)/6_patch_route.rpt
+	@grep -h -e 'nets_routed' -e 'drc_violations' $(REPORTS)/6_patch_$(2).rpt
+endef
+
+$(BUILD)/6_7_patch_route_first.odb: $(BUILD)/6_7_patch_route_first.stamp | $(REPORTS) $(LOGS)
+	$(call patch_route,6_7_patch_route_first,route_first)
+
+$(BUILD)/6_patch.odb: $(BUILD)/6_patch.stamp | $(REPORTS) $(LOGS)
+	$(call patch_route,6_patch,route)
 	@ECO_STEP=extract ECO_INPUT=6_patch.odb ECO_SPEF=6_patch.spef \
 	  $(OPENROAD_RUN) flow/eco.tcl > $(LOGS)/6_patch_extract.log 2>&1 || { tail -20 $(LOGS)/6_patch_extract.log; exit 1; }
 	@mkdir -p $(REPORTS)/patch

@@ -376,8 +376,16 @@ proc repair_crossing {} {
 # on R40 the bound was put on the gates' pins, and the registers behind
 # u_cg_word, an ICG and a leaf buffer later, came out 82.3 ps after
 # clk_core's earliest register at SS on sign-off's parasitics (limit 80).
+#
+# The step's own timing reads the delay short: the nets that it splits keep
+# no parasitics once split. On R40 u_cell_region1's two buffers read
+# 34.9 ps at SS on the step's timing (233.0 to 267.9 ps), and 38.3 and
+# 16.0 ps, 54.3 ps in all, at FF in sign-off's hold path report on the
+# routed layout, 1.56 times as much at the faster corner. The room is
+# therefore halved before it bounds the step's target.
 set gate_crossing_budget_ps 60.0
 set gate_crossing_lead_ps   40.0
+set gate_crossing_routed_ratio 2.0
 
 # Unescaped pin names, as OpenSTA gives them
 proc plain_name {name} {
@@ -478,7 +486,7 @@ proc repair_gate_crossing {} {
     set room [expr {$core_latest - $gated_latest}]
     puts [format "Gate crossing: %s, %d registers behind it, latest %.1f ps, room %.1f ps" \
       $name [llength [dict get $behind $name]] $gated_latest $room]
-    set target [expr {min($latest - $::gate_crossing_lead_ps, $before + $room)}]
+    set target [expr {min($latest - $::gate_crossing_lead_ps, $before + $room / $::gate_crossing_routed_ratio)}]
     if {$target <= $before} continue
     lassign [delay_clock [get_pins $clock_pin] [get_cells $name] $clock_pin $before $target patch_gate_crossing] \
       arrival added

@@ -372,20 +372,30 @@ proc repair_crossing {} {
 # is within gate_crossing_lead_ps of its latest source. The registers behind
 # it move by the same delay, which also brings them towards their own
 # clk_div4 sources (u_grid.read_select_q). Those registers, not the gate's
-# pin, must stay at or before clk_core's latest register outside the gates:
-# on R40 the bound was put on the gates' pins, and the registers behind
-# u_cg_word, an ICG and a leaf buffer later, came out 82.3 ps after
-# clk_core's earliest register at SS on sign-off's parasitics (limit 80).
+# pin, bound the delay: on R40 the bound was put on the gates' pins, and the
+# registers behind u_cg_word, an ICG and a leaf buffer later, came out
+# 82.3 ps after clk_core's earliest register at SS on sign-off's parasitics
+# (limit 80) and at 349.6 ps (insertion limit 350). The registers behind a
+# gate may now reach clk_core's earliest register clock pin plus the skew
+# limit, and the insertion limit, each less gate_crossing_margin_ps; on
+# R40 sign-off read those registers about 4 ps later than the flow's
+# extraction.
 #
 # The step's own timing reads the delay short: the nets that it splits keep
 # no parasitics once split. On R40 u_cell_region1's two buffers read
 # 34.9 ps at SS on the step's timing (233.0 to 267.9 ps), and 38.3 and
 # 16.0 ps, 54.3 ps in all, at FF in sign-off's hold path report on the
-# routed layout, 1.56 times as much at the faster corner. The room is
-# therefore halved before it bounds the step's target.
-set gate_crossing_budget_ps 60.0
-set gate_crossing_lead_ps   40.0
-set gate_crossing_routed_ratio 2.0
+# routed layout, 1.56 times as much. The room is therefore divided by
+# gate_crossing_routed_ratio before it bounds the step's target. (With
+# the room taken from clk_core's latest register outside the gates and
+# halved, R41's first patch session delayed no gate, and the gates'
+# crossings read 74.8 to 77.9 ps at SS on the flow's extraction.)
+set gate_crossing_budget_ps    60.0
+set gate_crossing_lead_ps      40.0
+set gate_crossing_routed_ratio 1.6
+set gate_crossing_margin_ps    15.0
+set core_skew_limit_ps         80.0
+set core_insertion_limit_ps    350.0
 
 # Unescaped pin names, as OpenSTA gives them
 proc plain_name {name} {
@@ -438,10 +448,21 @@ proc repair_gate_crossing {} {
   set gates [gate_crossings]
   puts [format "Gate crossing: %d clk_core gates with divided-clock enables" [llength $gates]]
 
-  # clk_core's register clock pins, those behind each gate, and the latest
-  # arrival outside every gate
+  # clk_core's register clock pins, and those behind each gate. The divider
+  # cluster sits at clk_core's root by design and is left out, as the own
+  # check clock_skew (scripts/clock_skew.tcl) leaves it out.
+  set group [$::block findGroup divider_cluster]
+  if {$group eq "NULL"} {
+    puts "Error: no divider_cluster group"
+    exit 1
+  }
+  set cluster [dict create]
+  foreach inst [$group getInsts] {
+    dict set cluster [$inst getName] 1
+  }
   set arrivals [dict create]
   foreach pin [clock_pins_on [all_registers -clock_pins] clk_core] {
+    if {[dict exists $cluster [get_full_name [$pin instance]]]} continue
     set value [get_property $pin arrival_max_rise]
     if {$value ne "" && abs($value) < 1e6} {
       dict set arrivals [plain_name [get_full_name $pin]] $value
@@ -462,20 +483,10 @@ proc repair_gate_crossing {} {
     }
     dict set behind $name $gated
   }
-  set gated_set [dict create]
-  foreach gated [dict values $behind] {
-    foreach pin $gated {
-      dict set gated_set $pin 1
-    }
-  }
-  set outside {}
-  foreach pin [dict keys $arrivals] {
-    if {![dict exists $gated_set $pin]} {
-      lappend outside $pin
-    }
-  }
-  set core_latest [tcl::mathfunc::max {*}[lmap pin $outside {dict get $arrivals $pin}]]
-  puts [format "Gate crossing: clk_core's latest register outside the gates %.1f ps (%d pins)" $core_latest [llength $outside]]
+  set core_earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
+  set bound [expr {min($core_earliest + $::core_skew_limit_ps, $::core_insertion_limit_ps) - $::gate_crossing_margin_ps}]
+  puts [format "Gate crossing: clk_core's earliest register %.1f ps, bound on the gated registers %.1f ps (%d pins)" \
+    $core_earliest $bound [dict size $arrivals]]
 
   foreach entry $gates {
     lassign $entry name latest
@@ -483,7 +494,7 @@ proc repair_gate_crossing {} {
     set before [get_property [get_pins $clock_pin] arrival_max_rise]
     if {$latest - $before <= $::gate_crossing_budget_ps} continue
     set gated_latest [tcl::mathfunc::max {*}[lmap pin [dict get $behind $name] {dict get $arrivals $pin}]]
-    set room [expr {$core_latest - $gated_latest}]
+    set room [expr {$bound - $gated_latest}]
     puts [format "Gate crossing: %s, %d registers behind it, latest %.1f ps, room %.1f ps" \
       $name [llength [dict get $behind $name]] $gated_latest $room]
     set target [expr {min($latest - $::gate_crossing_lead_ps, $before + $room / $::gate_crossing_routed_ratio)}]

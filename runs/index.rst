@@ -507,3 +507,17 @@ has no figure. A dash means the stage was not reached.
      - 96,644 (final layout, logic cells)
      - 55.2% (13,331 µm², sign-off)
      - r40_release_1_4_build.rst
+   * - R41
+     - 8020ad6 (flow), 0658680 (RTL)
+     - release 1.4 with the mended patch stage: crossing gates bounded by
+       clk_core's earliest register plus the skew limit, clock pin slew at
+       TT, routing before the hold steps; sign-off SIGNOFF PASS (29), every
+       own check passes, clk_core skew 60.2 ps at SS
+     - +6.5 (sign-off, SS, func)
+     - 0
+     - +12.6 func, +12.6 shift at FF (sign-off)
+     - 0
+     - 0 after the patch stage's routings; drc 0
+     - 96,635 (final layout, standard cells)
+     - 55.2% (13,331 µm², sign-off)
+     - r41_release_1_4_patch.rst

@@ -1,19 +1,19 @@
 name,figure,value
 ilheus_ifft,bench_ifft_msps,987.2
 ilheus_ifft,bench_mixed_msps,982.9
-ilheus_ifft,cell_area_um2,13331.5
+ilheus_ifft,cell_area_um2,13330.9
 ilheus_ifft,core_area_um2,69569.8
 ilheus_ifft,die_area_um2,71915.9
 ilheus_ifft,excepted_endpoints,4176
 ilheus_ifft,exceptions,17
-ilheus_ifft,hold_slack_ns,-0.001689
+ilheus_ifft,hold_slack_ns,0.009173
 ilheus_ifft,max_delays_ns,0.94
 ilheus_ifft,period_ns,0.941176
-ilheus_ifft,power_mw,181.949
-ilheus_ifft,setup_slack_ns,0.006498
+ilheus_ifft,power_mw,181.946
+ilheus_ifft,setup_slack_ns,0.0065
 ilheus_ifft,synth_cells,84789
 ilheus_ifft,timed_endpoints,57858
-ilheus_ifft,wire_length_um,629048
+ilheus_ifft,wire_length_um,628921
 ilheus_ifft_eco1,bench_ifft_msps,987.2
 ilheus_ifft_eco1,bench_mixed_msps,982.9
 ilheus_ifft_eco1,cell_area_um2,13508.7

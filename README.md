@@ -15,12 +15,12 @@ level, `ilheus_ifft`, in ASAP7 at 1.0625 GHz with 22 SRAM macros and five
 clocks, and is taken from SystemVerilog to GDS by the project's own Yosys and
 OpenROAD scripts.
 
-<img src="doc/figures/routed_r40.png" alt="Routed layout of run R40" width="480">
+<img src="doc/figures/routed_r41.png" alt="Routed layout of run R41" width="480">
 
 ## 1 Targets and results
 
-Release 1.4 is the layout of run R40, built from the RTL by `make signoff`
-from an empty build folder (section 1.1). Releases 1.2 and 1.3 were signed
+Release 1.4 is the layout of run R41, built from the RTL from an empty
+build folder (section 1.1). Releases 1.2 and 1.3 were signed
 off before it and are built at commit 075d5d4 (section 1.2). Timing figures
 rest on the typical-only fakeram views, which the constraints derate by
 10%, so every figure from the clock tree on is an estimate for the SRAM
@@ -28,47 +28,49 @@ paths.
 
 ### 1.1 Release 1.4
 
-Release 1.4 is not signed off. Run R40 built it from an empty build folder
-with the flow of 8e2ebc8 (`make signoff THREADS=8 SIGNOFF_JOBS=12
-OWN_JOBS=3 SIGNOFF_ARGS=--record`), and its sign-off run gave SIGNOFF FAIL
-on one hold path and one clock pin's slew; those misses and clk_core's skew
-stand in signoff/pending ([R40 record](runs/r40_release_1_4_build.rst)).
+Release 1.4 is signed off by `make signoff`: run R41 built it from an
+empty build folder with the flow of 8020ad6 (`make eco THREADS=8`, then
+`make gds`, `make views`, `make views-refresh` at 8 threads and `make
+signoff THREADS=8 SIGNOFF_JOBS=12 OWN_JOBS=3 SIGNOFF_ARGS=--record`), and
+its sign-off run gave SIGNOFF PASS with 29 checks passed; every own check
+passes, and the release run gave SIGNOFF PASS with 30 ([R41
+record](runs/r41_release_1_4_patch.rst)).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| IFFT input rate, workload (bench_ifft_msps) | at least 918 Msps | 987.2 Msps | sign-off run, R40 | 8e2ebc8 |
-| Mixed sizes rate (bench_mixed_msps) | recorded | 982.9 Msps | sign-off run, R40 | 8e2ebc8 |
-| Testbench runs | all pass | 17 of 17 items (12 runs, test=lookahead among them) | sign-off run, R40 | 8e2ebc8 |
+| IFFT input rate, workload (bench_ifft_msps) | at least 918 Msps | 987.2 Msps | sign-off run, R41 | 8020ad6 |
+| Mixed sizes rate (bench_mixed_msps) | recorded | 982.9 Msps | sign-off run, R41 | 8020ad6 |
+| Testbench runs | all pass | 17 of 17 items (12 runs, test=lookahead among them) | sign-off run, R41 | 8020ad6 |
 | Packet of lookahead entry 1 to 7 sent at once after run or a core reset | loads its entry (interface, section 2.3) | test=lookahead: release 1.3's loader fails all 9 entry cases, the current one passes all 11 cases, at IFFT_WIDTH 14 (CI) and 16 | `make lookahead-tests`, R39; `make lookahead-width16`, R40 | 0658680; 7b676db |
-| Mutants, all modules | at least 26 of 30 | 29 of 30 (survivor 3, section 2) | sign-off run, R40 | 8e2ebc8 |
-| Mutants, control logic | at least 14 of 20 | 19 of 20 (survivor 94, proved equivalent in R34) | sign-off run, R40 | 8e2ebc8 |
-| Line and branch coverage | at least 90% | 98.7% / 98.1% | sign-off run, R40 | 8e2ebc8 |
-| RTL against the layout (rtl, equiv, gatesim) | passes | passes on the final layout, gatesim 24 of 24 | sign-off run, R40 | 8e2ebc8 |
-| Cells at synthesis | about 50,000 | 84,811 in the flow, 84,789 in sign-off's synthesis, at IFFT_WIDTH 14 | `make synth`, sign-off run, R40 | 8e2ebc8 |
-| Spare cells | about 1% of the cells | 850 spares in 50 clusters and 100 tie cells; of the 100 spare flip-flops 22 on clk_core leaf nets and 78 with the clock pin tied low | `make signoff` (place and cts stages), R40 | 8e2ebc8 |
-| Outline (die_area_um2) | 71,900 to 71,930 µm² | 71,915.9 µm², 328.428 x 218.970 µm | sign-off run, R40 | 8e2ebc8 |
-| Starting utilization | 52% | 51.57% (55.2% placed after fill's count of logic, taps and macros) | own check floorplan, final stage, R40 | 8e2ebc8 |
-| Aspect ratio | 1.5:1, wide east-west | 1.500 | own check floorplan, R40 | 8e2ebc8 |
-| Setup at placement, SS, ideal clocks | WNS no worse than -47 ps | -0.9 ps | `make signoff` (place stage), R40 | 8e2ebc8 |
-| Scan chains | 16, by clock group | 16, flush of the final netlist passes | own check scan_flush, R40 | 8e2ebc8 |
-| Global route | no overflow, timing nearly met | 0 overflow, -1.7 ps at SS after repair | `make signoff` (grt stage), R40 | 8e2ebc8 |
-| Detailed routing | no violation | 0 after 25 passes; 0 after the eco stage's routing of every net (23 passes) and the patch stage's routing of the touched nets (6 passes, after one DRT-1231 stop) | `make signoff` (route, eco, patch stages), R40 | 8e2ebc8 |
-| Layout rules (drc) | no marker outside the rules that stock blocks break | 0 | sign-off run, R40 | 8e2ebc8 |
-| clk_core insertion, SS | at most 350 ps | 349.6 ps (latest: u_grid.cur_word_q behind the delayed u_cg_word) | own check clock_skew on sign-off's parasitics, R40 | 8e2ebc8 |
-| clk_div2 / clk_div4 insertion, SS | at most 420 ps | 327.0 / 331.8 ps func, 321.1 / 327.5 ps shift | own check clock_skew, R40 | 8e2ebc8 |
-| Skew in a domain, SS | at most 80 ps | **missed**: clk_core 82.3 ps (pending row clock_skew_slow_func and _shift); clk_div2 21.0, clk_div4 32.9 ps; TT and FF pass (clk_core 67.0 / 58.2 ps) | own check clock_skew, R40 | 8e2ebc8 |
-| Crossing skew | at most 80 ps (budget 60 ps), every register pair between clk_core and a divided clock | every pair passes at SS, TT and FF in both modes, all 23 named crossings found; worst 56.9 ps at SS func (u_grid.cur_valid_q to u_cg_word.u_cell_region2), 52.6 ps shift, at most 40.9 ps at TT and FF; a planted delay chain fails the check | own check clock_skew, R40; check-clocks-selftest commands, R40 | 8e2ebc8 |
-| Setup, sign-off | not negative | +6.5 ps at SS in func, +653.4 ps in shift; every mode and corner passes | sign-off run, R40 | 8e2ebc8 |
-| Hold, sign-off | not negative | **missed**: -1.7 ps at FF in func on one scan hop (u_grid.wr_addr[6] to u_grid.cur_word_q[28]/SI), +1.1 ps at FF in shift (pending row) | sign-off run, R40 | 8e2ebc8 |
-| Clock slew | within sign-off's limits | **missed**: 60.8 ps at TT against 60 ps on u_clock_reset.u_div2_rst_sync.meta_q/CLK, both modes (pending rows); SS and FF pass | sign-off run, R40 | 8e2ebc8 |
-| Slew, capacitance | within Liberty's limits | passes, electrical 13 of 13 items | sign-off run, R40 | 8e2ebc8 |
-| Static IR drop | at most 3% a rail | 2.61% (18.3 mV) | sign-off run, R40 | 8e2ebc8 |
-| SLVT share of cells | at most 32% | 9.62% of the final layout's standard cells | own check slvt_share, R40 | 8e2ebc8 |
-| Uplink stages | exactly two | 257 of 257 bits, 514 flops | own check uplink_stages, R40 | 8e2ebc8 |
-| Power, workload | recorded | 181.9 mW (estimate, typical macro views) | sign-off run, R40 | 8e2ebc8 |
-| Whole sign-off run | SIGNOFF PASS | **SIGNOFF FAIL**, 27 checks pass, slack and clocks fail | `make signoff`, R40 | 8e2ebc8 |
-| Release run | SIGNOFF PASS | not run on release 1.4 | - | - |
-| Own checks | all pass | all pass but clock_skew at SS in both modes (clk_core skew) | `make signoff`, R40 | 8e2ebc8 |
+| Mutants, all modules | at least 26 of 30 | 29 of 30 (survivor 3, section 2) | sign-off run, R41 | 8020ad6 |
+| Mutants, control logic | at least 14 of 20 | 19 of 20 (survivor 94, proved equivalent in R34) | sign-off run, R41 | 8020ad6 |
+| Line and branch coverage | at least 90% | 98.7% / 98.1% | sign-off run, R41 | 8020ad6 |
+| RTL against the layout (rtl, equiv, gatesim) | passes | passes on the final layout, gatesim 24 of 24 | sign-off run, R41 | 8020ad6 |
+| Cells at synthesis | about 50,000 | 84,811 in the flow, 84,789 in sign-off's synthesis, at IFFT_WIDTH 14 | `make eco`, sign-off run, R41 | 8020ad6 |
+| Spare cells | about 1% of the cells | 850 spares in 50 clusters and 100 tie cells; of the 100 spare flip-flops 22 on clk_core leaf nets and 78 with the clock pin tied low | own check shift_hops, R41 | 8020ad6 |
+| Outline (die_area_um2) | 71,900 to 71,930 µm² | 71,916 µm², 328.428 x 218.970 µm | sign-off run, R41 | 8020ad6 |
+| Starting utilization | 52% | 51.57%; placed standard cells 13,331 µm² | own check floorplan, sign-off run, R41 | 8020ad6 |
+| Aspect ratio | 1.5:1, wide east-west | 1.500 | own check floorplan, R41 | 8020ad6 |
+| Setup at placement, SS, ideal clocks | WNS no worse than -47 ps | -0.9 ps | place stage, R41 | 8020ad6 |
+| Scan chains | 16, by clock group | 16, flush of the final netlist passes | own check scan_flush, R41 | 8020ad6 |
+| Global route | no overflow, timing nearly met | 0 overflow, -1.7 ps at SS after repair | grt stage, R41 | 8020ad6 |
+| Detailed routing | no violation | 0 after 25 passes; 0 after the eco stage's routing of every net and after the patch stage's two routings of the touched nets (12 nets, after one DRT-1231 stop; 205 nets) | route, eco, patch stages, R41 | 8020ad6 |
+| Layout rules (drc) | no marker outside the rules that stock blocks break | 0 | sign-off run, R41 | 8020ad6 |
+| clk_core insertion, SS | at most 350 ps | 327.5 ps | own check clock_skew on sign-off's parasitics, R41 | 8020ad6 |
+| clk_div2 / clk_div4 insertion, SS | at most 420 ps | 346.8 / 331.8 ps func, 340.9 / 327.5 ps shift | own check clock_skew, R41 | 8020ad6 |
+| Skew in a domain, SS | at most 80 ps | clk_core 60.2, clk_div2 40.7, clk_div4 32.9 ps; TT clk_core 50.0, FF 44.0 ps | own check clock_skew, R41 | 8020ad6 |
+| Crossing skew | at most 80 ps (budget 60 ps), every register pair between clk_core and a divided clock | every pair passes at SS, TT and FF in both modes, 23 of 23 named crossings found; worst 62.0 ps at SS func (core_rst to u_clock_reset.u_div2_rst_sync.meta_q, over the budget), 56.9 ps on the grid (u_grid.cur_valid_q to u_cg_word.u_cell_region2), 56.2 ps shift, at most 34.2 ps at TT and 26.7 ps at FF | own check clock_skew, R41; check-clocks-selftest commands, R40 | 8020ad6 |
+| Setup, sign-off | not negative | +6.5 ps at SS in func, +653.4 ps in shift; every mode and corner passes | sign-off run, R41 | 8020ad6 |
+| Hold, sign-off | not negative | +9.2 ps at SS in func, +12.6 ps at FF in func and shift; every mode and corner passes | sign-off run, R41 | 8020ad6 |
+| Clock slew | within sign-off's limits | passes, clocks 34 of 34 items | sign-off run, R41 | 8020ad6 |
+| Slew, capacitance | within Liberty's limits | passes, electrical 13 of 13 items | sign-off run, R41 | 8020ad6 |
+| Static IR drop | at most 3% a rail | 2.61% (18.3 mV) | sign-off run, R41 | 8020ad6 |
+| SLVT share of cells | at most 32% | 9.62% (9,294 of 96,635 standard cells) | own check slvt_share, R41 | 8020ad6 |
+| Uplink stages | exactly two | 257 of 257 bits, 514 flops | own check uplink_stages, R41 | 8020ad6 |
+| Power, workload | recorded | 181.9 mW (estimate, typical macro views) | sign-off run, R41 | 8020ad6 |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass | `make signoff`, R41 | 8020ad6 |
+| Release run | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass | `signoff run --release -j 6`, R41 | 8020ad6 |
+| Own checks | all pass | all 20 pass | `make signoff`, R41 | 8020ad6 |
 
 ### 1.2 Releases 1.2 and 1.3
 
@@ -132,32 +134,29 @@ Its figures are given below.
 
 ## 2 Status
 
-Release 1.4 (run R40) is the RTL of release 1.3 with the loader wait of
-R39 (DR-45): a packet that matches no held command waits while the
-scheduler can still issue commands, so a packet of lookahead entry 1 to 7
-sent at once after run rises or a core reset loads its entry. The test
+Release 1.4 is the RTL of release 1.3 with the loader wait of R39
+(DR-45): a packet that matches no held command waits while the scheduler
+can still issue commands, so a packet of lookahead entry 1 to 7 sent at
+once after run rises or a core reset loads its entry. The test
 (test=lookahead, 11 cases) fails release 1.3's loader and passes the
-current one at IFFT_WIDTH 14 and 16. Its layout was built anew from the
-RTL. The own check clock_skew now measures every register pair between
-clk_core and a divided clock (DR-46); on R40 every pair passes 80 ps, and
-the 60 ps budget, at SS, TT and FF in both modes, with the patch stage
-delaying u_grid.u_cg_word's clock gates towards their clk_div4 drivers.
+current one at IFFT_WIDTH 14 and 16. The own check clock_skew measures
+every register pair between clk_core and a divided clock (DR-46).
 
-Release 1.4 is not signed off. Its sign-off run gave SIGNOFF FAIL on hold
-at FF in func (-1.7 ps on one scan hop whose capture clock passes the
-clock gate crossing buffers) and on one clk_div2 clock pin's slew at TT
-(60.8 ps against 60 ps), and the own clock check fails clk_core's skew at
-SS (82.3 ps against 80 ps), with the latest pins behind the same delayed
-clock gates. The skew comes from the patch stage's crossing step, which
-bounds the delayed gates' own clock pins by clk_core's latest register
-where it should bound the registers behind them. The hold miss comes from
-its hold steps, which judge an extraction in which the crossing step's
-nets, a tap net of clk_core's tree among them, have no wire. The slew
-miss is a reset synchronizer about 66 µm from its clk_div2 leaf buffer.
-All three stand in
-signoff/pending, with the reasons and figures of the R40 record, and are
-to be repaired on the routed database by a scripted stage after the patch
-stage, followed by a new sign-off run and the release run.
+Release 1.4 is signed off (run R41, flow of 8020ad6): `make signoff`
+from an empty build folder gave SIGNOFF PASS with 29 checks passed and
+every own check passes, and `signoff run --release` gave SIGNOFF PASS with
+30. Its layout differs from R40's only in the patch stage,
+which R40's misses led to mend in three places: the clock gate crossing
+step bounds the registers behind each delayed gate by clk_core's earliest
+register plus the skew limit and by the insertion limit, each less 15 ps
+(clk_core skew at SS 60.2 ps, R40 82.3); a clock_slew step at TT puts a
+BUFx12 halfway to the clk_div2 reset synchronizer that lay 66 µm from its
+leaf buffer (clocks 34 of 34, R40 60.8 ps against 60); and a route_first
+step routes those steps' nets before the hold steps, which then read the
+crossing nets with their wires (hold at FF +12.6 ps, R40 -1.7). Every
+crossing pair is within 80 ps at SS, TT and FF in both modes; one, core_rst
+to the clk_div2 reset synchronizer, reads 62.0 ps at SS in func, over the
+60 ps budget, since the new buffer delays that synchronizer's clock.
 
 Release 1.2 (run R31, commit 16b03fd) was signed off before release 1.4.
 Sign-off's whole run with `--record` gave SIGNOFF PASS with 29 checks passed,
@@ -202,12 +201,12 @@ run rises or a core reset (DR-45).
 
 Open:
 
-- Release 1.4: hold at FF in func -1.7 ps, clock slew at TT 60.8 ps on
-  one pin, clk_core skew at SS 82.3 ps (pending rows; R40 record,
-  sections 3 and 4). The release run was not made.
-- CI takes 37 minutes (7b676db, beside a layout run), against an aim of 20.
+- Release 1.4: the crossing from core_rst to the clk_div2 reset
+  synchronizer reads 62.0 ps at SS in func, within the 80 ps limit and
+  over the 60 ps budget (R41 record, section 3).
+- CI takes 39 minutes (3ec7eff, from a clean clone beside a layout run), against an aim of 20.
 - The figures of the integration notes, sections 1 to 10, are release
-  1.2's (R31). `make integration-figures INTEGRATION_RUN=R40` would
+  1.2's (R31). `make integration-figures INTEGRATION_RUN=R41` would
   regenerate them on release 1.4's build, and has not been run.
 - Mutants 3 and 94 survive sign-off's mutants check. Mutant 3 is a grid
   bit that is never read at IFFT_WIDTH 14. Mutant 94 is proved equivalent
@@ -240,7 +239,8 @@ Open:
   router does not check corner spacing against the held wires. The
   router's own rule check around the changed nets on the final database
   stands in (R38 record, section 2).
-- Release 1.3 has not been built from a clean clone. Its figures come
+- Release 1.4 (R41) was built in the project's checkout, not in a clean
+  clone. Release 1.3 has not been built from a clean clone. Its figures come
   from the ECO build on R33's databases, which equal R31's.
 
 The RTL was frozen at 49c5a31. Three changes were made before release 1.4, each with
@@ -278,8 +278,8 @@ train, the model's self-check and its failure on a broken model, the flow
 through placement with scan stitching, the flow checks, the floorplan check
 and its failure on a broken database, the scan flush through all 16 chains
 and its failure on a swapped chain order, and `signoff run --early` on the
-placed database. From a clean clone of commit 7b676db with an empty HOME,
-`.ci/run` passed in 37 min 23 s beside a layout run at 8 threads, over
+placed database. From a clean clone of commit 3ec7eff with an empty HOME,
+`.ci/run` passed in 38 min 41 s beside a layout run at 8 threads, over
 the 20 minutes that CI aims at. `make lookahead-width16` runs the
 lookahead test at IFFT_WIDTH 16 and is not part of CI.
 
@@ -289,8 +289,9 @@ build/ilheus_ifft/. They are `synth`, `floorplan`, `pdn`, `place`, `cts`
 func then shift), `grt` (global route and setup repair), `route` (detailed
 route), `eco` (repairs on the flow's own extraction, routing of every net
 again, threshold-voltage swaps), `patch` (grid SRAM and clock gate delay
-for the crossings, slew, and hold at FF once more after the swaps at a
-margin of 15 ps, and routing of the touched nets only), `final` (fill) and
+for the crossings, slew at SS and clock pin slew at TT, routing of those
+nets, hold at FF once more after the swaps at a margin of 15 ps, and
+routing of the hold buffers' nets; only touched nets are routed again), `final` (fill) and
 `gds` (KLayout stream).
 A stage reruns when the content of its inputs changes. `THREADS` (default 8)
 and `DRT_END_ITER` (unset, so the router runs to its own limit of 64 passes)
@@ -317,7 +318,7 @@ Releases 1.2 and 1.3 are built and signed off at commit 075d5d4, release
 files of ECO 1 (eco/eco1/, mk/eco1.mk, signoff/ilheus_ifft_eco1.toml and
 views/eco1/) stay in the tree for reference and run only at that commit.
 `make routed-image`, `make congestion-image`, `make unit-cells` and
-`make integration-figures INTEGRATION_RUN=R40` regenerate the pictures, the
+`make integration-figures INTEGRATION_RUN=R41` regenerate the pictures, the
 cells per unit and the figures of the integration notes from a finished
 build.
 
@@ -331,13 +332,12 @@ The table gives the build of each release.
 | 1.1 | R27 | 87c984c (RTL of 2990947, flow of fd9128c) | [Release 1.1 of the block](runs/release_1_1.rst) |
 | 1.2 | R31, rebuilt as R33 | 16b03fd (RTL of 2990947, flow of 9395ce5, views of 6c135aa) | [Release 1.2 of the block](runs/release_1_2.rst) |
 | 1.3 | R38 | 17b38a7 (release 1.2 with ECO 1: eco/eco1/, views/eco1/) | [Release 1.3 of the block](runs/release_1_3.rst) |
-| 1.4 (not signed off) | R40 | 8e2ebc8 (RTL of 0658680, flow of 8e2ebc8); views committed with the R40 record | [R40 record](runs/r40_release_1_4_build.rst) |
+| 1.4 | R41 | 8020ad6 (RTL of 0658680, flow of 8020ad6); views committed with the R41 record | [R41 record](runs/r41_release_1_4_patch.rst) |
 
 Releases up to 1.2 rebuild from their commit with `make signoff`. Release
 1.2 was rebuilt so in one run from a clean clone (R33). Release 1.3 is
 `make signoff` followed by `make signoff-eco1` at commit 075d5d4. Release
-1.4 builds with `make signoff` on the current tree and has open items
-(section 2).
+1.4 builds with `make signoff` on the current tree (R41).
 
 ## 6 Layout of the repository
 

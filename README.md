@@ -204,6 +204,11 @@ Open:
 - Release 1.4: the crossing from core_rst to the clk_div2 reset
   synchronizer reads 62.0 ps at SS in func, within the 80 ps limit and
   over the 60 ps budget (R41 record, section 3).
+- flow/patch.tcl's repair_clock_slew groups pins by place with a loop
+  that repeats repair_slew's (about 12 lines); a shared procedure would
+  change the patch stage's input, so it waits for the next layout run.
+  The clock gate crossing step's ratio of 1.6 between a buffer's routed
+  delay and its own reading rests on R40's one gate.
 - CI takes 39 minutes (3ec7eff, from a clean clone beside a layout run), against an aim of 20.
 - The figures of the integration notes, sections 1 to 10, are release
   1.2's (R31). `make integration-figures INTEGRATION_RUN=R41` would

@@ -11,12 +11,9 @@ ASAP7, and the chip places four instances of it. This document gives what the
 chip must deliver at the block's pins and what the hand-off views contain.
 Ports and their behaviour are specified in the Ilheus-IFFT interface, and
 clocks, resets and sizes in the Ilheus-IFFT specification. This document
-covers release 1.4, whose layout is built in run R40. The figures of
-sections 1 to 10 were measured on the layout of run R31, the layout of
-release 1.2, on which sign-off gives SIGNOFF PASS. They have not been
-regenerated on release 1.4's layout, and ``make integration-figures
-INTEGRATION_RUN=R40`` would regenerate them (section 11). Section 12 gives
-what differs between the releases for the chip.
+covers release 1.4, whose layout is built and signed off in run R41. The
+figures of sections 1 to 10 were measured on that layout (section 11).
+Section 12 gives what differs between the releases for the chip.
 
 =======
 1 Views
@@ -54,8 +51,8 @@ internal pins, so they serve flat timing with the netlist and its SPEF. With
 the abstract, the chip writes its own constraints as section 4 describes.
 Both shift abstracts are written because scan data crosses the block's pins
 only in shift, where the dividers are bypassed and the divided registers are
-clocked through the bypass instead (6.6 ps earlier for clk_div2 and 6.3 ps
-for clk_div4 at SS in run R31, section 2), so func arcs would misplace the
+clocked through the bypass instead (6.9 ps earlier for clk_div2 and 5.4 ps
+for clk_div4 at SS in run R41, section 2), so func arcs would misplace the
 hold of every chain that ends on a divided register.
 
 ==========
@@ -83,18 +80,18 @@ which the block's SDC counts the budgets of that clock's interfaces, for an
 ideal edge at the pin and without derates. The table gives it for the late
 and the early path, as the abstract's check measured it.
 
-.. table:: Insertion from the clock pin, run R31 (ps)
+.. table:: Insertion from the clock pin, run R41 (ps)
 
    ==============  =======  ========  =======  ========
    Clock           SS late  SS early  FF late  FF early
    ==============  =======  ========  =======  ========
-   clk_core        248.6    234.3     181.8    173.7
-   clk_div2        267.8    256.6     167.1    161.1
-   clk_div4        292.1    277.1     196.0    187.0
-   clk_div2 shift  261.2    252.9     167.4    163.1
-   clk_div4 shift  285.8    273.4     196.5    189.0
-   clk_ring        132.1    125.6     92.5     88.5
-   clk_ul          111.7    106.8     80.5     77.7
+   clk_core        243.9    232.5     177.9    170.5
+   clk_div2        265.3    254.3     166.0    160.2
+   clk_div4        273.3    257.7     178.7    169.7
+   clk_div2 shift  258.4    250.2     166.3    162.1
+   clk_div4 shift  267.9    254.7     179.7    172.2
+   clk_ring        233.3    222.4     186.4    178.0
+   clk_ul          131.8    126.7     98.1     95.2
    ==============  =======  ========  =======  ========
 
 Sign-off times the clock pins driven by BUFx2_ASAP7_75t_L, whose slow edge
@@ -103,22 +100,22 @@ the mean arrival at each clock's port registers that sign-off's clock check
 reports, and the arrival at the latest register of each domain that the own
 clock check measures on the sign-off parasitics.
 
-.. table:: Clock arrival at SS with the specified driver, run R31 (ps)
+.. table:: Clock arrival at SS with the specified driver, run R41 (ps)
 
    ========  ==========  ===========  ============  =============  =====
    Clock     Mean, func  Mean, shift  Latest, func  Latest, shift  Limit
    ========  ==========  ===========  ============  =============  =====
-   clk_core  270.5       270.5        312.7         312.7          350
-   clk_div2  290.3       286.2        316.2         310.8          420
-   clk_div4  312.8       308.9        356.5         351.3          420
-   clk_ring  140.2       140.2        159.8         159.8          none
-   clk_ul    165.6       165.6        179.4         179.4          none
+   clk_core  266.7       266.7        327.5         327.5          350
+   clk_div2  287.3       282.9        346.8         340.9          420
+   clk_div4  293.2       290.1        331.8         327.5          420
+   clk_ring  239.3       239.3        266.6         266.6          none
+   clk_ul    186.5       186.5        202.6         202.6          none
    ========  ==========  ===========  ============  =============  =====
 
 The specification's limits of 350 ps (clk_core) and 420 ps (divided clocks)
-apply to the latest register. In run R31 clk_core, clk_div2 and clk_div4
-meet their limits in both modes, clk_core at 312.7 ps in func and in shift
-against its 350 ps (release 1.0: 390.7 ps).
+apply to the latest register. In run R41 clk_core, clk_div2 and clk_div4
+meet their limits in both modes, clk_core at 327.5 ps in func and in shift
+against its 350 ps.
 
 clk_div2 and clk_div4 rise together on a clk_core rising edge. Their phase is
 set by sync_in during core reset, and the neighbours' dividers are aligned by
@@ -162,14 +159,14 @@ stage at 940 ps, without clock insertion. Of that bound, the chip's path up
 to the pin may take the slack that the derated flat block leaves when the
 reset arrives at the pin on the clock edge, given below.
 
-.. table:: Reset pin slack of the flat block, run R31 (ps)
+.. table:: Reset pin slack of the flat block, run R41 (ps)
 
    ==========  =====  =====
    Pin         SS     FF
    ==========  =====  =====
-   core_rst_n  614.0  775.0
-   ring_rst_n  844.4  896.4
-   ul_rst_n    820.2  866.6
+   core_rst_n  732.2  837.0
+   ring_rst_n  854.2  899.3
+   ul_rst_n    767.3  833.1
    ==========  =====  =====
 
 =================
@@ -219,7 +216,7 @@ example for one instance.
 The neighbour's uplink word passes through the block in exactly two clk_ul
 register stages, so a word sampled at edge k leaves at edge k + 2 (the
 Ilheus-IFFT interface, section 9). The own check uplink_stages found 257 of
-257 bits through exactly two stages in run R31. Both stages sit in the middle
+257 bits through exactly two stages in run R41. Both stages sit in the middle
 band under the bus, which crosses the macro field on M5 and M7.
 
 The bus pins are on M5 and hold the same x on both edges, as given below.
@@ -237,9 +234,9 @@ The bus pins are on M5 and hold the same x on both edges, as given below.
 
 Instances stacked north over south and aligned in x can therefore join each
 ul_out pin to the next instance's ul_in pin with a straight M5 wire. The ul_in
-pins carry 0.2 to 19.2 fF of port wire each in run R31. Into the longest of
-these wires the specified driver gives edges of up to 142.2 ps at SS
-(ul_in_data[12]), the slowest of all data inputs.
+pins carry 0.2 to 17.6 fF of port wire each in run R41. Into the longest of
+these wires the specified driver gives edges of up to 132.1 ps at SS
+(ul_in_data[22]). The slowest data input is ul_rst_n, at 168.7 ps.
 
 =========
 6 Scan
@@ -247,19 +244,19 @@ these wires the specified driver gives edges of up to 142.2 ps at SS
 
 Sixteen chains run from scan_in[i] to scan_out[i], each within one clock
 group, so no lockup latch is needed. The root cluster of the divider is on no
-chain. The chain lengths of run R31 are given below.
+chain. The chain lengths of run R41 are given below.
 
-.. table:: Scan chains, run R31
+.. table:: Scan chains, run R41
 
    =======  ========  ========================
    Chains   Clock     Flip-flops
    =======  ========  ========================
-   0 to 12  clk_core  868 or 869 each (11,294)
+   0 to 12  clk_core  869 or 870 each (11,298)
    13, 14   clk_ring  582 and 583
    15       clk_ul    516
    =======  ========  ========================
 
-The longest chain takes 869 shift cycles, 8.69 µs at 100 MHz. The scan
+The longest chain takes 870 shift cycles, 8.70 µs at 100 MHz. The scan
 flip-flops have an inverted output only, so every hop inverts and a bit
 arrives at chain position p inverted when p is odd. In shift, scan_mode and
 scan_en are held at 1, the resets are held released and all clocks run at
@@ -283,13 +280,13 @@ them.
    VSS     M9      60      1.2 µm       4.398 + 5.4 k      2.12 to 216.82
    ======  ======  ======  ===========  =================  ============
 
-The block drew 182.3 mW in the workload run (estimate with typical macro
-views, run R31), about 260 mA at 0.7 V, so four instances draw about 1.04 A.
+The block drew 181.9 mW in the workload run (estimate with typical macro
+views, run R41), about 260 mA at 0.7 V, so four instances draw about 1.04 A.
 
 The specification allows the block 3% static drop per rail (21 mV at 0.7 V)
 with ideal supplies at every M9 pin. In a hierarchy the drops add, so the
 chip's grid may drop at most its own limit less the block's 3% at the block's
-pins. Run R31 measured 2.61% (18.3 mV) on VDD and 1.50% (10.5 mV) on VSS,
+pins. Run R41 measured 2.61% (18.3 mV) on VDD and 1.50% (10.5 mV) on VSS,
 both at u_fft.u_sram_d6 in the north-east corner, and sign-off's ir check
 passed on both rails. The block therefore stays within its share, with
 0.39% (2.7 mV) to spare on VDD. The power and drop are estimates, because
@@ -335,7 +332,7 @@ from the pin inward. They were written for the following conditions:
 
 * an ideal clock edge at the clock pins,
 * at each data input the transition that BUFx2_ASAP7_75t_L gives it into the
-  pin's own load (9.8 to 142.2 ps at SS, 5.1 to 67.6 ps at FF, run R31),
+  pin's own load (8.8 to 168.7 ps at SS, 4.5 to 77.7 ps at FF, run R41),
 * no external load, which the output tables supply,
 * no derates, since write_timing_model sets them aside,
 * in shift, scan_en cut instead of held at 1, because OpenSTA passes no clock
@@ -354,22 +351,22 @@ removes the common-path pessimism of the divider between the register that
 anchors a divided interface's budget and its capture registers, which the
 abstract, timed from its clock pin, cannot do. That leaves the abstract up to
 5.5 ps pessimistic at m_axis_tready at SS. Output setup
-reads up to 4.4 ps better on the abstract (ul_out_data), from the
+reads up to 3.9 ps better on the abstract (ul_out_data), from the
 interpolation of its load tables. The tolerance covers both with 2.5 ps to
 spare. Hold at an output is
 allowed to read better on the abstract by up to 30 ps at SS and 16 ps at FF
-(section 9.3). The results of run R31 are given below, as abstract minus flat.
+(section 9.3). The results of run R41 are given below, as abstract minus flat.
 
-.. table:: Abstract against flat, run R31 (ps)
+.. table:: Abstract against flat, run R41 (ps)
 
-   ========  ===========  ===========  ============  =============  ======
-   Run       Input setup  Input hold   Output setup  Output hold    Result
-   ========  ===========  ===========  ============  =============  ======
-   func SS   −5.4 to 0.0  −5.5 to 0.0  +0.5 to +4.3  +5.3 to +24.6  PASS
-   func FF   −3.1 to 0.0  −3.1 to 0.0  +0.5 to +3.6  +1.3 to +14.9  PASS
-   shift SS  −2.7 to 0.0  −2.7 to 0.0  +0.5 to +4.4  +5.3 to +24.6  PASS
-   shift FF  −1.4 to 0.0  −1.4 to 0.0  +0.5 to +3.5  +1.3 to +14.9  PASS
-   ========  ===========  ===========  ============  =============  ======
+   ========  ============  ============  ============  =============  ======
+   Run       Input setup   Input hold    Output setup  Output hold    Result
+   ========  ============  ============  ============  =============  ======
+   func SS   −5.5 to 0.0   −5.5 to 0.0   +0.5 to +3.8  +5.6 to +22.3  PASS
+   func FF   −3.0 to +0.1  −3.0 to +0.1  +0.5 to +3.2  +1.8 to +13.2  PASS
+   shift SS  −2.7 to +0.1  −2.7 to 0.0   +0.5 to +3.9  +5.6 to +22.3  PASS
+   shift FF  −1.4 to 0.0   −1.4 to +0.1  +0.5 to +3.2  +1.8 to +13.2  PASS
+   ========  ============  ============  ============  =============  ======
 
 Each run compares 1,654 port checks. The reset pins are left out, because the
 block bounds them without clock insertion (section 3), which no arc can hold.
@@ -383,23 +380,23 @@ The chip keeps the following in mind when it times with the abstract instead
 of the flat block:
 
 * **Derates.** The abstract carries no on-chip variation. With the SDC's 5%
-  derates (10% on the macros) the flat block lost up to 59.8 ps of setup
-  slack (ring_in_valid) and 36.3 ps of hold slack (scan_in[0]) at a port at
-  SS, and 33.4 ps and 23.9 ps at FF (run R31). In run R24 the other ring
-  inputs, m_axis_tready, the scan inputs and sync_in lost 25 to 39 ps of
-  setup slack at SS. The figures of runs R27 and R31 were not broken down by
-  port. The chip keeps these figures as margin at the block's ports, or
-  signs off flat.
+  derates (10% on the macros) the flat block lost up to 73.8 ps of setup
+  slack (ring_in_valid) and 33.2 ps of hold slack (sync_in) at a port at
+  SS, and 43.9 ps and 23.8 ps at FF (run R41). ring_in_data, m_axis_tready,
+  sync_in, the scan inputs, s_axis_tvalid and s_axis_tdata lost 27.9 to
+  46.6 ps of setup slack at SS. The chip keeps these figures as margin at
+  the block's ports, or signs off flat.
 * **Early clock-to-output.** The abstract gives each output the late
-  clock-to-output only, so hold at the block's outputs reads up to 24.6 ps
-  (SS) and 14.9 ps (FF) better than flat (run R31), the most at scan_out,
+  clock-to-output only, so hold at the block's outputs reads up to 22.3 ps
+  (SS) and 13.2 ps (FF) better than flat (run R41), the most at scan_out,
   s_axis_tready and m_axis. The chip keeps 30 ps (SS) and 16 ps (FF) of hold
   slack at every path that starts at a block output.
 * **Pin load.** The chip's driver sees each input pin as a lumped capacitance
-  that includes the port wire (2.3 to 21.4 fF on the ul_in pins). Into the
-  long ul_in wires the specified driver then reads up to 11.1 ps slower at SS
-  and 7.9 ps at FF than in the flat block (run R31, ul_in_data[5]), which is
-  pessimistic for setup and optimistic for hold by as much. The figure is the
+  that includes the port wire (0.7 to 19.8 fF on the ul_in pins). The
+  specified driver then reads up to 16.1 ps slower at SS and 11.9 ps at FF
+  than in the flat block (run R41, ul_rst_n; on the ul_in pins up to 9.1 ps
+  and 6.9 ps, ul_in_data[201]), which is pessimistic for setup and
+  optimistic for hold by as much. The figure is the
   driver's delay into the abstract's pin less its delay into the flat block's
   port wire and loads, the wire's own delay being part of the arc.
 * **Clock edge.** The insertion holds an ideal edge at the clock pins. A slow
@@ -419,10 +416,10 @@ rows so that no free place in the rows lies farther than 24.6 µm from a
 cluster. A cluster keeps 5 µm from every macro, 2 µm from the placement
 fences, the uplink corridor (the span of the ul_in pins) and the core edge,
 and 10 µm from the clock pins. Every cluster holds 17 spares and 2 tie cells,
-as the table below gives, so the spares come to 0.99% of the 85,556 logic
-cells of the netlist. Release 1.0 (run R24) had no spares.
+as the table below gives, so the spares come to 1.00% of the 84,787 logic
+cells of the netlist. Release 1.0 had no spares.
 
-.. table:: Spare cells, run R31
+.. table:: Spare cells, run R41
 
    ===========================  ====================  ===========  =====  ==========
    Kind                         Cell                  Per cluster  Cells  Area (µm²)
@@ -458,19 +455,19 @@ its D pin. Ungated leaves lie only under the free regions of clk_core, so
 most spare flip-flops are tied. The table below gives each one's clock
 pin, from the clock tree stage's report 5_1_spares_clock.rpt.
 
-.. table:: Spare flip-flop clock pins, run R31
+.. table:: Spare flip-flop clock pins, run R41
 
    ========  ========================  ========================
    Cluster   dff_0                     dff_1
    ========  ========================  ========================
    spare_00  tied low                  tied low
-   spare_01  clkbuf_leaf_566, 5.1 µm   clkbuf_leaf_566, 4.9 µm
+   spare_01  clkbuf_leaf_577, 12.7 µm  clkbuf_leaf_577, 12.4 µm
    spare_02  tied low                  tied low
    spare_03  tied low                  tied low
-   spare_04  tied low                  tied low
+   spare_04  clkbuf_leaf_580, 20.1 µm  clkbuf_leaf_580, 19.9 µm
    spare_05  tied low                  tied low
    spare_06  tied low                  tied low
-   spare_07  clkbuf_leaf_565, 5.5 µm   clkbuf_leaf_565, 5.8 µm
+   spare_07  clkbuf_leaf_575, 4.3 µm   clkbuf_leaf_575, 4.6 µm
    spare_08  tied low                  tied low
    spare_09  tied low                  tied low
    spare_10  tied low                  tied low
@@ -481,16 +478,16 @@ pin, from the clock tree stage's report 5_1_spares_clock.rpt.
    spare_15  tied low                  tied low
    spare_16  tied low                  tied low
    spare_17  tied low                  tied low
-   spare_18  clkbuf_leaf_577, 18.2 µm  clkbuf_leaf_577, 17.9 µm
-   spare_19  clkbuf_leaf_597, 19.9 µm  clkbuf_leaf_597, 19.7 µm
+   spare_18  clkbuf_leaf_584, 16.3 µm  clkbuf_leaf_584, 16.0 µm
+   spare_19  tied low                  tied low
    spare_20  tied low                  tied low
-   spare_21  tied low                  tied low
+   spare_21  clkbuf_leaf_583, 23.1 µm  clkbuf_leaf_583, 22.8 µm
    spare_22  tied low                  tied low
    spare_23  tied low                  tied low
-   spare_24  clkbuf_leaf_572, 22.0 µm  clkbuf_leaf_572, 21.8 µm
-   spare_25  clkbuf_leaf_595, 7.2 µm   clkbuf_leaf_595, 7.5 µm
-   spare_26  tied low                  tied low
-   spare_27  clkbuf_leaf_577, 26.6 µm  clkbuf_leaf_577, 26.9 µm
+   spare_24  clkbuf_leaf_572, 22.7 µm  clkbuf_leaf_572, 22.5 µm
+   spare_25  clkbuf_leaf_602, 21.0 µm  clkbuf_leaf_602, 20.7 µm
+   spare_26  clkbuf_leaf_583, 19.0 µm  clkbuf_leaf_583, 19.3 µm
+   spare_27  clkbuf_leaf_584, 21.9 µm  clkbuf_leaf_584, 22.2 µm
    spare_28  tied low                  tied low
    spare_29  tied low                  tied low
    spare_30  tied low                  tied low
@@ -506,8 +503,8 @@ pin, from the clock tree stage's report 5_1_spares_clock.rpt.
    spare_40  tied low                  tied low
    spare_41  tied low                  tied low
    spare_42  tied low                  tied low
-   spare_43  clkbuf_leaf_575, 22.0 µm  clkbuf_leaf_575, 21.8 µm
-   spare_44  clkbuf_leaf_574, 13.9 µm  clkbuf_leaf_574, 13.7 µm
+   spare_43  clkbuf_leaf_582, 25.4 µm  clkbuf_leaf_582, 25.2 µm
+   spare_44  clkbuf_leaf_581, 13.2 µm  clkbuf_leaf_581, 13.0 µm
    spare_45  tied low                  tied low
    spare_46  tied low                  tied low
    spare_47  tied low                  tied low
@@ -523,7 +520,7 @@ updates the register, and sign-off's equivalence check sees the gate as an
 enable that the RTL lacks. The twiddle request logic, for example, runs on
 ungated clk_core and takes writes in core reset or with no symbol in the
 IFFT, which is when ifft_advance holds the east region's gated leaves off.
-The 18 flip-flops of the table that have a leaf are all on ungated clk_core
+The 22 flip-flops of the table that have a leaf are all on ungated clk_core
 leaves. A tied flip-flop may join an ungated leaf farther than 30 µm away,
 and the ECO repairs hold at FF on the paths into and out of it, since a leaf
 net carries the arrival of its region and the flip-flop was not balanced into
@@ -551,7 +548,7 @@ reached the clock tree.
 11 Refreshing the views
 =========================
 
-The figures in sections 1 to 10 come from run R31. Once a new final database
+The figures in sections 1 to 10 come from run R41. Once a new final database
 is made, the views are rebuilt and committed as follows:
 
 #. ``make views``, which builds every view of section 1.
@@ -590,18 +587,18 @@ by ``make signoff`` and release 1.3 by ``make eco1`` and ``make
 signoff-eco1`` with its own configuration, signoff/ilheus_ifft_eco1.toml.
 
 Release 1.4 is a new layout, built and signed off by ``make signoff`` with
-signoff/ilheus_ifft.toml. Its first build, run R40, is not yet signed off:
-hold, one clock pin's slew and clk_core's skew stand open (R40 record). Its RTL holds ECO 1's twiddle request mask as
-ordinary logic, and its loader lets a packet that matches no held command
+signoff/ilheus_ifft.toml in run R41. Its RTL holds ECO 1's twiddle request
+mask as ordinary logic, and its loader lets a packet that matches no held command
 wait while the lookahead fills (the Ilheus-IFFT interface, section 2.3).
 Releases 1.2 and 1.3 drop such a packet, so right after run rises or a core
 reset a packet of lookahead entry 1 to 7 sent at once can be lost. The flow
 is release 1.2's, except that the patch stage also delays the clk_core clock
 gates whose enable comes from clk_div4 registers (Ilheus-IFFT
-specification, section 11.5). The outline, ports, register fields and port
+specification, section 11.5), buffers register clock pins whose edge at TT
+is within 10% of the 60 ps limit, and routes the nets of these steps before
+its hold steps. The outline, ports, register fields and port
 budgets of release 1.4 are those of release 1.2. Release 1.4 uses no spare
-cell, and its spare report from run R40 gives the scheme of section 10, 850
-spares and 100 tie cells in 50 clusters.
+cell, and its spares are those of section 10.
 
 12.1 Rules for the chip
 -----------------------

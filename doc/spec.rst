@@ -1236,7 +1236,11 @@ the enable at its own CLK pin, above the leaf buffers of its registers, so
 it is the earliest clk_core pin of its crossing. A gate whose CLK pin reads
 more than the 60 ps budget before its latest clk_div4 source at SS takes
 BUFx4 stages ahead of that pin, one at a time and timed after each, until it
-is within 40 ps. The own clock check judges the crossing skew at every
+is within 40 ps or has taken the room left to the registers behind it,
+divided by 1.6 for the routed delay, whichever comes first. That room runs
+from the latest of those registers to clk_core's earliest register (the
+divider cluster left out) plus 80 ps, or to 350 ps if lower, each less
+15 ps. In R41 the three delayed gates stopped at this bound. The own clock check judges the crossing skew at every
 register pair between clk_core and the divided clocks, in both directions,
 against the 80 ps limit.
 

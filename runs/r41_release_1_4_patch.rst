@@ -190,7 +190,6 @@ static IR drop                            2.61%               2.61%
   folder, with its own output folder.
 * ``make check-clocks-selftest`` was not run on this build; its last run
   is R40's.
-* The integration notes' figures were not regenerated from this build.
 * The ratio of 1.6 between the routed delay of a crossing buffer and the
   step's own reading rests on R40's one gate; R41's routed delays of the
   three new buffers were not read.

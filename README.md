@@ -145,18 +145,12 @@ every register pair between clk_core and a divided clock (DR-46).
 Release 1.4 is signed off (run R41, flow of 8020ad6): `make signoff`
 from an empty build folder gave SIGNOFF PASS with 29 checks passed and
 every own check passes, and `signoff run --release` gave SIGNOFF PASS with
-30. Its layout differs from R40's only in the patch stage,
-which R40's misses led to mend in three places: the clock gate crossing
-step bounds the registers behind each delayed gate by clk_core's earliest
-register plus the skew limit and by the insertion limit, each less 15 ps
-(clk_core skew at SS 60.2 ps, R40 82.3); a clock_slew step at TT puts a
-BUFx12 halfway to the clk_div2 reset synchronizer that lay 66 µm from its
-leaf buffer (clocks 34 of 34, R40 60.8 ps against 60); and a route_first
-step routes those steps' nets before the hold steps, which then read the
-crossing nets with their wires (hold at FF +12.6 ps, R40 -1.7). Every
-crossing pair is within 80 ps at SS, TT and FF in both modes; one, core_rst
-to the clk_div2 reset synchronizer, reads 62.0 ps at SS in func, over the
-60 ps budget, since the new buffer delays that synchronizer's clock.
+30. Setup is +6.5 ps at SS in func, hold +9.2 ps at SS and +12.6 ps at FF,
+clk_core reaches its registers at 267.3 to 327.5 ps at SS (skew 60.2 ps),
+and every clock pin meets the slew limit. Every crossing pair is within
+the 80 ps limit at SS, TT and FF in both modes; one, core_rst to the
+clk_div2 reset synchronizer, reads 62.0 ps at SS in func, over the 60 ps
+budget. The integration notes give R41's figures.
 
 Release 1.2 (run R31, commit 16b03fd) was signed off before release 1.4.
 Sign-off's whole run with `--record` gave SIGNOFF PASS with 29 checks passed,
@@ -210,9 +204,6 @@ Open:
   The clock gate crossing step's ratio of 1.6 between a buffer's routed
   delay and its own reading rests on R40's one gate.
 - CI takes 39 minutes (3ec7eff, from a clean clone beside a layout run), against an aim of 20.
-- The figures of the integration notes, sections 1 to 10, are release
-  1.2's (R31). `make integration-figures INTEGRATION_RUN=R41` would
-  regenerate them on release 1.4's build, and has not been run.
 - Mutants 3 and 94 survive sign-off's mutants check. Mutant 3 is a grid
   bit that is never read at IFFT_WIDTH 14. Mutant 94 is proved equivalent
   in functional use by k-induction on the clock and reset unit, the grid
